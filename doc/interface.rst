@@ -53,13 +53,14 @@ tms                         in    tck
 tdi                         in    tck
 tdo                         out   tck       Changes on the falling edge of tck
 trst_n                      in    async     TAP reset, active low
-scan_in[71:0]               in    clk       Scan chain inputs
-scan_out[71:0]              out   clk       Scan chain outputs
+scan_in[71:0]               in    see text  Scan chain inputs
+scan_out[71:0]              out   see text  Scan chain outputs
 scan_enable                 in    static    Scan shift enable
 test_mode                   in    static    Scan test mode
 =========================== ===== ========= ==========================================
 
-In functional use ``test_mode`` and ``scan_enable`` are 0. Chains 0 to 63 are
+In functional use ``test_mode`` and ``scan_enable`` are 0. Chains 0 to 69 shift
+on ``clk`` and chains 70 and 71 on ``axil_clk``. Chains 0 to 63 are
 the slices' (slice *k* owns chains 8k to 8k+7), chains 64 to 69 are the top's
 ``clk`` registers and chains 70 and 71 its ``axil_clk`` registers.
 
@@ -155,6 +156,9 @@ row, with no padding. Harmonic h of candidate (b, z) is read at power index
 taken modulo 8,192. The host computes SEG_BASE and SEG_PITCH for a search.
 Because they depend on b0 only through b0 mod 16, every tile of a search must
 have the same b0 mod 16. With NB = 64 and NZ = 7 a tile has 960 candidates.
+With NB = 0 a tile has no candidate, and its slice returns an empty list. The
+bin b is kept modulo 2^22, so b0+NB-1 must stay below 2^22 for the records to
+carry the true bin.
 
 Power index p is stored in word p/4 (power p mod 4 in bits [16(p mod 4)+15 :
 16(p mod 4)] of the word), and word w lies in bank w mod 8 at address w/8.
@@ -205,8 +209,11 @@ Write PASS_START to start a pass. The members of the pass are the slices named
 in its mask that are ready (hold a complete tile) when the write takes effect.
 Each member searches the tile it holds, whether the tile is new or was
 searched before. A slice that is loading when the write takes effect is not a
-member, and its tile belongs to a later pass. A pass with no member ends at
-once with a trailer that counts 0 records.
+member, and its tile belongs to a later pass. A pass with no member sends its
+trailer, which counts 0 records, as soon as the passes before it have ended.
+A slice searches its tile only after the tile's last data beat has been
+written, even when PASS_START takes effect while that beat is still on its way
+to the slice.
 
 A slice is busy from the pass start until its list has been taken by the
 merge. A PASS_START write is held (no write response) while a slice named in
@@ -258,7 +265,8 @@ Registers are 32 bits wide at byte addresses. Reads of unused addresses return
 Address   Name          Acc  Fields
 ========= ============= ==== ==============================================
 0x000     ID            RO   0x48530100
-0x004     STATUS        RO   [7:0] ready slices, [15:8] busy slices,
+0x004     STATUS        RO   [7:0] ready slices (a complete tile is
+                             held, busy or not), [15:8] busy slices,
                              [18:16] queued passes, [24] BIST running,
                              [25] BIST done
 0x008     PASS_START    WO   [7:0] slice mask, [15:8] pass tag

@@ -1,0 +1,214 @@
+Design review
+=============
+
+The architecture was reviewed before design work by working concrete cases
+through it, and each fault below was shown with its failing case. The fixes
+are part of doc/spec.rst and doc/interface.rst. Runs are named as in the
+testbench (test=workload, test=latency, test=virus, test=bist and the bench
+runs noise, ties, sources, b0, resets, stress and model). The gather figures
+come from ``python3 model/gather_model.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 7 36 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The plane input bounds the chip. The reference tile (NB = 64, NZ = 7) is
+       370 beats with its header for 960 candidates, so eight slices sharing
+       one beat a cycle get 8 x 370 / 960 = 3.08 cycles per candidate against
+       3.0 at eight lanes. No tile beats the floor of 2.92 cycles.
+     - High
+     - The throughput figure is the gather rate, which is what 16/LANES cycles
+       before bank conflicts counts. The input-bound rate is measured in the
+       same run and reported beside it. Segments are packed without padding.
+     - test=workload
+   * - 2
+     - The power virus could not be produced. With bank clocks gated per
+       access, a slice was active in only 71% of bank-cycles over a round of
+       eight tiles, so the SRAM power was 28% low.
+     - High
+     - Bank clocks are gated per slice, only when it neither loads nor
+       gathers. Passes can be restarted on resident tiles. The virus loads one
+       slice at full rate while the other seven gather.
+     - test=virus, power and IR at both levels
+   * - 3
+     - Oldest-first arbitration over 64 waiting requests with a same-word
+       match needed about 21 gate levels (985 to 1,095 ps at SS in LVT) and
+       most of a 7,500-cell cone in SLVT. A 32-source select on each of 1,024
+       reassembly bits cost 11,000 to 15,000 cells.
+     - High
+     - Lanes own fixed harmonics, word reuse is decided in the lane, and each
+       bank picks among the LANES lane heads by candidate age and then lane.
+       Reassembly is per lane. The model gives 2.02 cycles per candidate at
+       eight lanes on the reference tile.
+     - model, trial synthesis and placed timing of bank_xbar at SS, SLVT share
+   * - 4
+     - M7 was not free over the slices. With M8 pins on the slice grid, the
+       abstract blocked M7 over every slice, and about 400 wires a column had
+       to climb in the 12 um channels.
+     - High
+     - A slice has no M7 metal, its supply pins are the M6 straps, and its
+       abstract has no bloated layers. The top reaches the straps through via
+       stacks outside reserved M7 corridors.
+     - Slice LEF without M7 shapes, top global route without overflow
+   * - 5
+     - The clk to axil_clk relation was not modelled. With zero source latency
+       a clk to axil_clk pair showed +52 ps hold slack, and -48 ps with a
+       100 ps divider delay.
+     - High
+     - axil_clk is created on its port with the 0 to 100 ps source-latency
+       window of the interface, and the two clocks are timed as related.
+     - func timing at SS and FF with both ends of the window
+   * - 6
+     - A pass in which no candidate passed sent no tlast, so the host joined it
+       to the next pass.
+     - High
+     - Every pass ends with a trailer that carries tlast, records carry the
+       pass tag, and the result link has an end-of-list beat. A pass cut by
+       rst_n ends without a trailer, and its records are told apart by pass
+       tag.
+     - noise, resets, model
+   * - 7
+     - Out-of-order completion decided which of two equal scores kept 16th
+       place, so an untimed model could not predict the list.
+     - Medium
+     - Entries are ordered by score and then by the key (stage, tile tag, b,
+       z) in the ranker and in the merge.
+     - ties, model
+   * - 8
+     - On the finest grid 56 candidates of one tile read the same two powers
+       for S2, so one detection filled all 16 places and hid a second source.
+     - Medium
+     - Stage s is judged only on its own grid, where b and z are multiples of
+       16/s.
+     - sources, model
+   * - 9
+     - Behind a reset synchronizer the TAP missed two TCK edges after trst_n,
+       so TMS 0, 1, 1, 0, 0 ended in Run-Test/Idle and the instruction was
+       lost. With TCK parked a synchronous trst_n reset nothing.
+     - Medium
+     - trst_n clears the TAP directly, the TAP is off the chains, and BIST
+       controls reach the core through synchronizers and fall back to
+       functional use on rst_n.
+     - test=bist, resets
+   * - 10
+     - With segment origins in host registers, a tile of b0 = 64 loaded while
+       the registers held origins for b0 = 0 read bin 128 for harmonic 16 of
+       candidate (64, 0).
+     - Medium
+     - addr_gen derives round(h*b0/16) from the tile header, and the host
+       registers hold only per-search values.
+     - b0, model
+   * - 11
+     - Sized from synthesis area alone, the 134 x 120 um slice came out at 57
+       to 62% utilization after scan, repair, clock tree and hold buffers.
+     - Medium
+     - The slice is sized at 1.3 times its synthesized area, 140 x 127 um,
+       and the die at 610 x 305 um, until the first synthesis replaces them.
+     - First synthesis, utilization after placement and routing
+   * - 12
+     - Pass membership was open. A PASS_START that names a slice whose tile
+       is half loaded could search a partial tile, wait for the tile, or skip
+       the slice, and the output could not be predicted.
+     - Medium
+     - The members are the named slices that hold a complete tile when
+       PASS_START takes effect. A tile still loading belongs to a later pass,
+       a named slice that is not a member adds nothing, and the trailer's
+       member mask says which slices took part.
+     - model, stress
+   * - 13
+     - The throughput target left loading out, and the reference tile cannot
+       meet 3.0 with it (3.08). A tile of NB = 16, NZ = 42 and b0 = 16k+8 holds
+       8,110 powers in 507 beats plus the header, which gives
+       8 x 508 / 1,360 = 2.99 cycles per candidate.
+     - Medium
+     - test=workload uses that tile shape and holds input_cycles_per_candidate
+       to 3.0 as well as the gather rate to 1.5 x 16/LANES.
+     - test=workload
+   * - 14
+     - The virus as described (new words in eight distinct banks each cycle)
+       cannot be produced. Because consecutive candidates reuse words, a
+       gathering slice reads its banks in 15.1% of bank-cycles on the workload
+       tile and 13.8% on the reference tile, and a loading slice writes 50%.
+       The densest register setting (NB = 1, rows padded to four powers)
+       reaches 46%.
+     - High
+     - The bank's Liberty charges 1.345 pJ on every clock edge whatever the
+       chip enable, and bank clocks run for every cycle a slice is active. The
+       virus keeps all slices active, restarting passes on resident tiles, so
+       every bank draws its access power. bank_access_pct is reported from
+       PERF_ACCESS (about 20%) and is not read as the clock activity.
+     - test=virus, power and IR at both levels
+   * - 15
+     - With fewer than eight lanes the loaded rate misses 3.0. At six lanes
+       the workload tile gathers at 3.01 cycles (limit 4.0) but gives 3.41
+       with loading, and four to seven lanes give 3.40 to 4.44.
+     - Medium
+     - LANES stays at 8, and the synthesis sizing does not lower the default.
+     - test=workload, model
+   * - 16
+     - The M7 corridor was sized for about 400 wires (26 um). A column carries
+       500 wires once scan, BIST, performance and both result links are
+       counted, which is 32 um of M7 tracks at full use.
+     - Medium
+     - The corridor is reserved at 48 um, which is 67% track use.
+     - Top global route without overflow in the corridors
+   * - 17
+     - A slice is ready when its tlast beat is accepted at the port, while the
+       last words are still in the skid buffer and column registers. A
+       PASS_START taking effect in that cycle would gather words that are not
+       yet written.
+     - Medium
+     - The path from PASS_START to ctl_start is made longer than the path
+       from the port to the bank write.
+     - stress
+   * - 18
+     - doc/interface.rst leaves open whether a PASS_START that is held behind
+       a busy slice and then dropped by axil_rst_n still starts its pass when
+       the slice becomes free.
+     - Medium
+     - doc/interface.rst must state the outcome. A dropped write should start
+       no pass unless it had taken effect, and the host can tell from
+       PASS_COUNT.
+     - resets
+   * - 19
+     - doc/interface.rst says that a pass with no member ends at once and
+       also that passes end in the order they started. With an earlier pass
+       stalled by m_axis_cand_tready = 0, the two rules give different
+       outputs.
+     - Low
+     - The order rule takes precedence, so the empty pass's trailer follows
+       every earlier pass. doc/interface.rst should say so.
+     - stress
+   * - 20
+     - doc/interface.rst does not say whether a busy slice reads as ready in
+       STATUS, so a host polling for ready slices cannot rely on the bit.
+     - Low
+     - A busy slice still holds a complete tile and should read as ready. The
+       model cases poll ready and not busy together.
+     - model
+   * - 21
+     - doc/interface.rst gives no outcome for b0 + NB - 1 above 2^22 - 1,
+       where the 22-bit b field of a record wraps, or for NB = 0.
+     - Low
+     - The host must keep NB at 1 or more and b0 at most 2^22 - NB. The model
+       treats NB = 0 as a tile without candidates.
+     - model
+   * - 22
+     - doc/interface.rst lists every scan port on clk, but chains 70 and 71
+       hold axil_clk flip-flops.
+     - Low
+     - scan_in[71:70] and scan_out[71:70] belong to axil_clk. Both clocks
+       run at 10 ns in shift mode, so the constraints are unaffected.
+     - Scan shift simulation through every chain
+   * - 23
+     - The architecture listed a candidate-step host register, which the
+       register map does not have.
+     - Low
+     - The candidate step is one bin and one row, with no register.
+     - model
