@@ -1,0 +1,144 @@
+# Harmonic-sum detector implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+export FLOW_HOME ?= /opt/orfs/flow
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS := 6
+OPENROAD := openroad -no_init -exit -threads $(THREADS)
+PYTHON_EXE ?= python3
+TIMED = /usr/bin/time -f "$(@F) %e s" -a -o $(LOGS)/runtimes.txt
+
+# Slice build area
+SLICE := build/hsd_slice
+export KIT_LIB_DIR := $(SLICE)/kit
+LOGS := $(SLICE)/logs
+
+# Slice RTL, from the design description when it exists
+SLICE_JSON := designs/hsd_slice.json
+ifneq ($(wildcard $(SLICE_JSON)),)
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SLICE_JSON)"))["files"]))')
+else
+SLICE_RTL ?= rtl/clock_gate.sv rtl/bank_ram.sv rtl/addr_gen.sv rtl/bank_xbar.sv rtl/adder_tree.sv \
+             rtl/norm_threshold.sv rtl/ranker.sv rtl/hsd_slice.sv
+endif
+
+SLICE_SDC := $(wildcard constraints/hsd_slice/*.sdc)
+FLOW_COMMON := flow/common/kit.tcl flow/slice/config.tcl
+
+# Kit Liberty, unzipped at run time
+KIT_GROUPS := $(foreach vt,L R SL,$(foreach corner,SS FF TT,\
+  INVBUF_$(vt)VT_$(corner)_nldm_220122 SIMPLE_$(vt)VT_$(corner)_nldm_211120 \
+  AO_$(vt)VT_$(corner)_nldm_211120 OA_$(vt)VT_$(corner)_nldm_211120 SEQ_$(vt)VT_$(corner)_nldm_220123))
+KIT_LIBS := $(foreach group,$(KIT_GROUPS),$(KIT_LIB_DIR)/asap7sc7p5t_$(group).lib)
+
+$(KIT_LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(KIT_DIR)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT_DIR)/lib/NLDM/$*.lib.gz > $@; \
+	 else cp $(KIT_DIR)/lib/NLDM/$*.lib $@; fi
+
+kit: $(KIT_LIBS)
+
+# A stage's stamp holds the hash of its inputs, so its date moves only when their content changes
+define input_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+SYNTH_INPUTS := $(SLICE_RTL) flow/slice/synth.tcl $(FLOW_COMMON)
+FLOORPLAN_INPUTS := $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/macros.tcl flow/slice/pins.tcl $(FLOW_COMMON)
+PDN_INPUTS := $(SLICE)/floorplan.odb flow/slice/pdn.tcl $(FLOW_COMMON)
+GLOBAL_PLACE_INPUTS := $(SLICE)/pdn.odb flow/slice/global_place.tcl $(SLICE_SDC) $(FLOW_COMMON)
+PLACE_INPUTS := $(SLICE)/global_place.odb flow/slice/place.tcl $(SLICE_SDC) $(FLOW_COMMON)
+ABSTRACT_INPUTS := $(SLICE)/place.odb flow/slice/abstract.tcl flow/slice/timing_model.tcl $(SLICE_SDC) $(FLOW_COMMON)
+
+$(SLICE)/synth.hash: FORCE
+	$(call input_hash,$(SYNTH_INPUTS),$(SLICE_RTL))
+$(SLICE)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
+	$(call input_hash,$(FLOORPLAN_INPUTS))
+$(SLICE)/pdn.hash: $(PDN_INPUTS) FORCE
+	$(call input_hash,$(PDN_INPUTS))
+$(SLICE)/global_place.hash: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call input_hash,$(GLOBAL_PLACE_INPUTS))
+$(SLICE)/place.hash: $(PLACE_INPUTS) FORCE
+	$(call input_hash,$(PLACE_INPUTS))
+$(SLICE)/abstract.hash: $(ABSTRACT_INPUTS) FORCE
+	$(call input_hash,$(ABSTRACT_INPUTS))
+
+# Synthesis. ABC gets a fresh temporary folder each run, so that it never reuses a merged
+# Liberty that another run left in its cache.
+$(SLICE)/synth.v: $(SLICE)/synth.hash | $(KIT_LIBS)
+	@mkdir -p $(LOGS)
+	rm -rf $(SLICE)/tmp && mkdir -p $(SLICE)/tmp
+	RTL_FILES="$(SLICE_RTL)" TMPDIR=$(SLICE)/tmp $(TIMED) yosys -c flow/slice/synth.tcl -l $(LOGS)/synth.log > /dev/null
+	@tail -n 40 $(SLICE)/reports/synth_stat.txt
+
+# Layout stages
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.hash | $(KIT_LIBS)
+	@mkdir -p $(LOGS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/floorplan.log flow/slice/floorplan.tcl
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/pdn.log flow/slice/pdn.tcl
+
+$(SLICE)/global_place.odb: $(SLICE)/global_place.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/global_place.log flow/slice/global_place.tcl
+
+$(SLICE)/place.odb: $(SLICE)/place.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/place.log flow/slice/place.tcl
+
+$(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/abstract_lef.log flow/slice/abstract.tcl
+	CORNER=SS $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ss.log flow/slice/timing_model.tcl
+	CORNER=FF $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ff.log flow/slice/timing_model.tcl
+
+$(SLICE)/place.png: $(SLICE)/place.odb flow/common/layout_image.py
+	$(PYTHON_EXE) flow/common/layout_image.py $(SLICE)/reports/place_boxes.txt $@ 600
+
+synth: $(SLICE)/synth.v
+floorplan: $(SLICE)/floorplan.odb
+pdn: $(SLICE)/pdn.odb
+global-place: $(SLICE)/global_place.odb
+place: $(SLICE)/place.odb $(SLICE)/place.png
+abstract: $(SLICE)/views/hsd_slice.lef
+
+# Own checks on the built slice
+check-slice: $(SLICE)/place.odb
+	tclsh scripts/check_slvt.tcl $(SLICE)/place.v
+	LAYOUT=$(SLICE)/place.odb $(OPENROAD) scripts/check_utilization.tcl
+	LAYOUT=$(SLICE)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Continuous integration: the slice through global placement
+ci-slice: $(SLICE)/global_place.odb
+	for mode in func bist shift; do \
+	  MODE=$$mode $(OPENROAD) -log $(LOGS)/check_$$mode.log flow/slice/check_constraints.tcl || exit 1; \
+	done
+	$(OPENROAD) -log $(LOGS)/check_layout.log flow/slice/check_layout.tcl
+	LAYOUT=$(SLICE)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	tclsh scripts/check_slvt.tcl $(SLICE)/synth.v
+
+# Own checks, each on an input that must fail
+check-scripts:
+	@mkdir -p $(LOGS)
+	@for run in "tclsh scripts/check_slvt.tcl tests/cases/bad_slvt/netlist.v" \
+	            "env LAYOUT=tests/cases/bad_utilization/slice.def $(OPENROAD) scripts/check_utilization.tcl" \
+	            "env LAYOUT=tests/cases/bad_floorplan/slice.def $(OPENROAD) scripts/check_floorplan.tcl"; do \
+	  echo "check-scripts: $$run"; \
+	  if $$run > $(LOGS)/check_scripts.log 2>&1; then echo "check-scripts: a bad input passed"; exit 1; fi; \
+	  grep FAIL $(LOGS)/check_scripts.log | head -n 3; \
+	done
+	@echo "check-scripts: every check failed on its bad input"
+
+# Early sign-off on the placed slice
+early-slice: $(SLICE)/place.odb
+	signoff run signoff/hsd_slice.toml --early $(SLICE)/place.odb --out $(SLICE)/early
+
+clean-slice:
+	rm -rf $(SLICE)
+
+.PHONY: FORCE kit synth floorplan pdn global-place place abstract check-slice ci-slice check-scripts early-slice clean-slice
+
+-include flow/top.mk

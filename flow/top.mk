@@ -1,0 +1,119 @@
+# Top level
+
+TOP := build/hsd_top
+TOP_LOGS := $(TOP)/logs
+TOP_OPENROAD := openroad -no_init -exit -threads 4
+TOP_FLOW := flow/common/kit.tcl flow/top/config.tcl
+
+# Top RTL: every file but the slice's own, since the top reads the slice as
+# a black box from its timing view; the wrappers are shared
+TOP_SHARED := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+TOP_RTL ?= $(sort $(filter-out $(SLICE_RTL),$(wildcard rtl/*.sv)) $(filter $(TOP_SHARED),$(wildcard rtl/*.sv)))
+TOP_SDC := $(wildcard constraints/hsd_top/*.sdc)
+
+# Slice views: the slice flow's own once they exist, else provisional ones
+# from the planned outline (make SLICE_VIEWS=provisional or real)
+SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/views/hsd_slice_ss.lib),real,provisional)
+ifeq ($(SLICE_VIEWS),real)
+TOP_VIEWS := $(SLICE)/views
+else
+TOP_VIEWS := $(TOP)/provisional
+endif
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+TOP_VIEW_DEPS := $(if $(filter provisional,$(SLICE_VIEWS)),$(TOP)/provisional/hsd_slice.lef)
+TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+
+# Own unzipped kit Liberty, so that cleaning the slice cannot remove it
+# from under a top run
+TOP_KIT := $(TOP)/kit
+TOP_KIT_LIBS := $(foreach group,$(KIT_GROUPS),$(TOP_KIT)/asap7sc7p5t_$(group).lib)
+TOP_RUN := SLICE_VIEWS_DIR=$(TOP)/views KIT_LIB_DIR=$(TOP_KIT)
+
+$(TOP_KIT)/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(KIT_DIR)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT_DIR)/lib/NLDM/$*.lib.gz > $@; \
+	 else cp $(KIT_DIR)/lib/NLDM/$*.lib $@; fi
+
+$(TOP)/provisional/hsd_slice.lef: flow/top/slice_views.tcl
+	tclsh flow/top/slice_views.tcl $(TOP)/provisional
+
+$(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_ff.lib: $(TOP)/provisional/hsd_slice.lef
+
+# Copy the chosen views at synthesis, so that a slice rebuild during a top
+# run cannot change them under a later stage
+$(TOP)/views.hash: FORCE | $(TOP_VIEW_DEPS)
+	$(call input_hash,$(TOP_VIEW_FILES),$(SLICE_VIEWS))
+$(TOP)/views/hsd_slice.lef: $(TOP)/views.hash
+	@mkdir -p $(@D)
+	cp $(TOP_VIEW_FILES) $(@D)/
+	@echo "views-top: $(SLICE_VIEWS) slice views from $(TOP_VIEWS)"
+
+# Stage stamps
+$(TOP)/synth.hash: $(TOP)/views/hsd_slice.lef FORCE
+	$(call input_hash,$(TOP_RTL) flow/top/synth.tcl $(TOP_FLOW) $(TOP_COPIES),$(TOP_RTL))
+$(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
+	$(call input_hash,$(TOP)/synth.v flow/top/floorplan.tcl flow/top/corridors.tcl flow/top/pin_order.tcl doc/interface.rst $(TOP_FLOW) $(TOP_COPIES))
+$(TOP)/pdn.hash: $(TOP)/floorplan.odb FORCE
+	$(call input_hash,$(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/corridors.tcl $(TOP_FLOW))
+$(TOP)/place.hash: $(TOP)/pdn.odb FORCE
+	$(call input_hash,$(TOP)/pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_COPIES))
+
+# Synthesis. Each run gets a fresh temporary folder, because ABC crashes
+# ("ABC failed with status B") on a merged Liberty that an earlier run
+# cached there.
+$(TOP)/synth.v: $(TOP)/synth.hash | $(TOP_KIT_LIBS)
+	@mkdir -p $(TOP_LOGS)
+	rm -rf $(TOP)/tmp && mkdir -p $(TOP)/tmp
+	RTL_FILES="$(TOP_RTL)" $(TOP_RUN) TMPDIR=$(TOP)/tmp yosys -c flow/top/synth.tcl -l $(TOP_LOGS)/synth.log > /dev/null
+	@grep -m1 -A1 "port bits" $(TOP)/reports/synth_stat.txt
+	@grep "Chip area" $(TOP)/reports/synth_stat.txt
+
+# Floorplan, pins and taps, then the power grid
+$(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP_KIT_LIBS)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/floorplan.log flow/top/floorplan.tcl > /dev/null
+	@grep "^floorplan: die\|^pin_order: [0-9]" $(TOP_LOGS)/floorplan.log
+
+$(TOP)/pdn.odb: $(TOP)/pdn.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/pdn.log flow/top/pdn.tcl > /dev/null
+	@grep "^pdn:" $(TOP_LOGS)/pdn.log
+
+# Bump feed points for sign-off
+signoff/hsd_top_bumps.toml: $(TOP)/pdn.odb flow/top/bumps.tcl
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/bumps.log flow/top/bumps.tcl > /dev/null
+	@grep "^bumps:" $(TOP_LOGS)/bumps.log
+	signoff validate signoff/hsd_top.toml
+
+# Placement and its picture
+$(TOP)/place.odb: $(TOP)/place.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/place.log flow/top/place.tcl > /dev/null
+	@cat $(TOP)/reports/place_summary.txt
+
+$(TOP)/place.png: $(TOP)/place.odb flow/common/layout_image.py
+	$(PYTHON_EXE) flow/common/layout_image.py $(TOP)/reports/place_boxes.txt $@ 800
+
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb $(TOP)/place.png
+bumps-top: signoff/hsd_top_bumps.toml
+views-top: $(TOP)/views/hsd_slice.lef
+
+# Channel widths between the slices, on the placed top and on a bad case
+check-channels: $(TOP)/place.odb
+	CHANNELS_DB=$(TOP)/place.odb $(TOP_OPENROAD) scripts/check_channels.tcl
+
+check-channels-bad:
+	@if CHANNELS_DEF=tests/cases/bad_channels.def CHANNELS_LEF=tests/cases/bad_channels.lef \
+	    $(TOP_OPENROAD) scripts/check_channels.tcl > $(TOP_LOGS)/check_channels_bad.log 2>&1; then \
+	  echo "check-channels-bad: passed a bad floorplan"; exit 1; fi
+	@tail -n 3 $(TOP_LOGS)/check_channels_bad.log
+	@echo "check-channels-bad: failed as it should"
+
+# Early sign-off on the placed top
+early-top: $(TOP)/place.odb
+	signoff run signoff/hsd_top.toml --early $(TOP)/place.odb
+
+clean-top:
+	rm -rf $(TOP)
+
+.PHONY: synth-top floorplan-top place-top bumps-top views-top check-channels check-channels-bad early-top clean-top

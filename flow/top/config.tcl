@@ -1,0 +1,57 @@
+# Top flow settings
+
+set design hsd_top
+set build_dir build/hsd_top
+set thread_count 4
+set sdc_file constraints/hsd_top/func.sdc
+
+# Slice views, provisional or the slice flow's own
+set views_dir [expr {[info exists ::env(SLICE_VIEWS_DIR)] ? $::env(SLICE_VIEWS_DIR) : "$build_dir/views"}]
+set slice_master hsd_slice
+set slice_lef $views_dir/hsd_slice.lef
+set slice_lib(SS) $views_dir/hsd_slice_ss.lib
+set slice_lib(FF) $views_dir/hsd_slice_ff.lib
+
+# Synthesis
+set clock_period_ps 1000
+set synth_vts {L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# The reset synchronizers and the TAP need the asynchronous and the
+# falling-edge flops, which the slice bars. Neither is on a scan chain.
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQx4* DHL* DLL*
+}
+
+# Floorplan
+set channel_limit 12.0
+set x_step 0.432
+set row_height 0.270
+set core_margin 0.270
+set slice_keepout 1.08
+set corridor_width 26.0
+set min_band_height 25.0
+set min_routing_layer M2
+set max_routing_layer M7
+set pin_layer M5
+set pin_length 0.48
+
+# Power grid
+set rail_width 0.018
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m7_strap {-width 0.544 -spacing 0.544 -pitch 5.44 -offset 1.0}
+set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+set m9_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set bump_pitch 50.0
+set pad_size 16.0
+
+# Placement
+set place_density 0.55
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set port_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,124 @@
+# Top floorplan
+
+source flow/common/kit.tcl
+source flow/top/config.tcl
+
+# Read the design
+read_kit SS {L R}
+read_lef $slice_lef
+read_liberty $slice_lib(SS)
+read_verilog $build_dir/synth.v
+link_design $design
+set block [ord::get_db_block]
+puts "floorplan: slice views from $views_dir"
+
+# Find the slices and their index
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    if {![regexp {(\d+)\D*$} [$inst getName] -> index]} {
+        error "floorplan: no slice index in [$inst getName]"
+    }
+    lappend slices [list $index $inst]
+}
+set slices [lsort -integer -index 0 $slices]
+if {[llength $slices] != 8} {
+    error "floorplan: expected 8 $slice_master instances, found [llength $slices]"
+}
+set master [[lindex $slices 0 1] getMaster]
+set slice_width [ord::dbu_to_microns [$master getWidth]]
+set slice_height [ord::dbu_to_microns [$master getHeight]]
+puts "floorplan: slice outline $slice_width x $slice_height um"
+
+# Derive the die from the slice outline: four slices and three channels
+# across, two slices, the spine and the south band up, at 2:1
+set channel [expr {floor($channel_limit / $x_step) * $x_step}]
+set spine [expr {floor($channel_limit / $row_height) * $row_height}]
+set column_pitch [expr {ceil(($slice_width + $channel - 1e-6) / $x_step) * $x_step}]
+if {$column_pitch - $slice_width > $channel_limit} {
+    set column_pitch [expr {floor(($slice_width + $channel_limit) / $x_step) * $x_step}]
+}
+set die_width [expr {3 * $column_pitch + $slice_width}]
+set die_height [expr {round($die_width / 2.0 / $row_height) * $row_height}]
+set band [expr {$die_height - $core_margin - 2 * $slice_height - $spine}]
+puts [format "floorplan: die %.3f x %.3f um, channels %.3f um, spine %.3f um, south band %.3f um" \
+    $die_width $die_height [expr {$column_pitch - $slice_width}] $spine $band]
+if {$band < $min_band_height} {
+    error "floorplan: south band of $band um is under $min_band_height um"
+}
+
+# Make the die, the rows and the tracks
+# Keep one row clear at the bottom and top edges, so that the outer rails
+# stay inside the die and keep their vias
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Place the slices: south row R0, north row flipped so that every slice's
+# ports face the spine; column c holds slices c and c+4
+foreach entry $slices {
+    lassign $entry index inst
+    set column [expr {$index % 4}]
+    set row [expr {$index / 4}]
+    set x [expr {$column * $column_pitch}]
+    if {$row == 0} {
+        set y $band
+        set orient R0
+    } else {
+        set y [expr {$band + $slice_height + $spine}]
+        set orient MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-12s column %d row %d at (%.3f, %.3f) %s" [$inst getName] $column $row $x $y $orient]
+}
+
+# Keep cells out of the channels between the columns. Each column's buses
+# climb over its south-row slice in an M7 corridor, so the channels need no
+# logic, and cells placed there would string the band's logic up between
+# the slices.
+set spine_bottom [expr {$band + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+set row_top [expr {$die_height - $core_margin}]
+for {set column 0} {$column < 3} {incr column} {
+    set left [expr {$column * $column_pitch + $slice_width}]
+    set right [expr {($column + 1) * $column_pitch}]
+    foreach {bottom top} [list $band $spine_bottom $spine_top $row_top] {
+        odb::dbBlockage_create $block {*}[lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}]
+    }
+}
+
+# Reserve the M7 corridors and block M7 over the rest of the south row
+source flow/top/corridors.tcl
+foreach corridor $corridors {
+    lassign $corridor name low high bottom top
+    set box [[$block findInst $name] getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    foreach {x1 x2} [list $left $low $high $right] {
+        if {$x2 - $x1 < $m7_pitch} continue
+        odb::dbObstruction_create $block $m7 {*}[lmap value [list $x1 $bottom $x2 $top] {ord::microns_to_dbu $value}]
+    }
+    puts [format "floorplan: %-12s M7 corridor x %.3f to %.3f um (%d tracks)" $name $low $high $corridor_tracks]
+}
+
+# Place the pins
+source flow/top/pin_order.tcl
+
+# Insert taps and endcaps; the row cut around each slice is its keep-out
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $slice_keepout -halo_width_y $slice_keepout
+
+# Save
+file mkdir $build_dir/reports
+write_db $build_dir/floorplan.odb
+set report [open $build_dir/reports/floorplan.txt w]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "channel_um %.3f" [expr {$column_pitch - $slice_width}]]
+puts $report [format "spine_um %.3f" $spine]
+puts $report [format "band_um %.3f" $band]
+foreach corridor $corridors {
+    puts $report [format "corridor %s %.3f %.3f %.3f %.3f" {*}$corridor]
+}
+close $report
+puts "floorplan: wrote $build_dir/floorplan.odb"

@@ -1,0 +1,125 @@
+# Top power grid
+
+source flow/common/kit.tcl
+source flow/top/config.tcl
+read_db $build_dir/floorplan.odb
+set block [ord::get_db_block]
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Swap the M7 blockages for keep-outs over the corridors while the grid is
+# built, because pdngen cuts its straps at every M7 blockage. The straps
+# then stay out of the corridors and cover the rest of the south row.
+set m7 [[ord::get_db_tech] findLayer M7]
+set blockages {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+}
+source flow/top/corridors.tcl
+set keepouts {}
+foreach corridor $corridors {
+    lassign $corridor name low high bottom top
+    lappend keepouts [odb::dbObstruction_create $block $m7 \
+        [ord::microns_to_dbu $low] 0 [ord::microns_to_dbu $high] [ord::microns_to_dbu $top]]
+}
+puts "pdn: [llength $keepouts] corridors kept clear of M7 straps"
+
+# Grid of the top's own areas, up to M9 over the whole die
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M5 {*}$m5_strap
+add_pdn_stripe -grid top -layer M6 {*}$m6_strap
+add_pdn_stripe -grid top -layer M7 {*}$m7_strap
+add_pdn_stripe -grid top -layer M8 {*}$m8_strap
+add_pdn_stripe -grid top -layer M9 {*}$m9_strap
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# Space the V6 and V8 cuts as the rule deck wants, wider than pdngen's
+# default arrays
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# Reach each slice's M6 supply pins through V6 to the M7 straps above
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+    -halo [lrepeat 4 $slice_keepout]
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# Build
+pdngen
+
+# Restore the blockages
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+foreach box $blockages { odb::dbObstruction_create $block $m7 {*}$box }
+
+# Replace the edge pins that pdngen adds with the bump pads: bumps stand on
+# a 50 um grid centred on the die, VDD and VSS as a checkerboard, and each
+# pad is a pin on every M9 strap of its net that runs under the whole pad
+set m9 [[ord::get_db_tech] findLayer M9]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
+set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+set half [ord::microns_to_dbu [expr {$pad_size / 2.0}]]
+foreach net {VDD VSS} type {POWER GROUND} {
+    set bterm [$block findBTerm $net]
+    if {$bterm ne "NULL"} { odb::dbBTerm_destroy $bterm }
+    set bterm [odb::dbBTerm_create [$block findNet $net] $net]
+    $bterm setSigType $type
+    $bterm setIoType INOUT
+    set terms($net) $bterm
+    set straps($net) {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m9} continue
+            lappend straps($net) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+for {set i 0} {$i < $columns} {incr i} {
+    for {set j 0} {$j < $rows} {incr j} {
+        set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
+        set x [ord::microns_to_dbu [expr {$x0 + $i * $bump_pitch}]]
+        set y [ord::microns_to_dbu [expr {$y0 + $j * $bump_pitch}]]
+        set under 0
+        foreach strap $straps($net) {
+            lassign $strap left bottom right top
+            if {$left < $x - $half || $right > $x + $half || $bottom > $y - $half || $top < $y + $half} continue
+            set pin [odb::dbBPin_create $terms($net)]
+            odb::dbBox_create $pin $m9 $left [expr {$y - $half}] $right [expr {$y + $half}]
+            $pin setPlacementStatus FIRM
+            incr under
+        }
+        if {$under == 0} {
+            error [format "pdn: no %s strap under the bump at (%.3f, %.3f)" $net \
+                [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
+}
+puts [format "pdn: %d x %d bumps at %.1f um, %d VDD and %d VSS pad pins on M9" $columns $rows $bump_pitch \
+    [llength [$terms(VDD) getBPins]] [llength [$terms(VSS) getBPins]]]
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Check
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+    puts "pdn: $net grid connected"
+}
+write_db $build_dir/pdn.odb
+puts "pdn: wrote $build_dir/pdn.odb"

@@ -1,0 +1,167 @@
+# Top placement
+
+source flow/common/kit.tcl
+source flow/top/config.tcl
+set_thread_count $thread_count
+read_db $build_dir/pdn.odb
+read_kit SS {L R} 0
+read_liberty $slice_lib(SS)
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Wire models and layers
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# Place timing-driven
+puts "place: [llength [get_cells *]] instances"
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+puts "place: global placement done"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_db $build_dir/global_place.odb
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Repair slew, capacitance and fanout
+repair_design
+puts "place: repaired design"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "place: placement legal"
+
+# Connect the supplies of added buffers
+global_connect
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+puts "place: wrote $build_dir/place.odb"
+
+# Count cells, area and utilization
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set taps 0
+set cell_area 0.0
+set tap_area 0.0
+set slice_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set slice_area [expr {$slice_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        incr taps
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set free_area [expr {$core_area - $slice_area}]
+set summary [open $report_dir/place_summary.txt w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "taps %d" $taps]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "slice_area_um2 %.1f" $slice_area]
+puts $summary [format "core_area_um2 %.1f" $core_area]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area + $slice_area) / $core_area}]]
+puts $summary [format "free_area_utilization_pct %.1f" [expr {100.0 * ($cell_area + $tap_area) / $free_area}]]
+
+# Count cells by threshold voltage
+set slvt 0
+foreach inst [$block getInsts] {
+    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt }
+}
+puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+
+# Write the boxes for the layout picture, slices as macros
+set boxes [open $report_dir/place_boxes.txt w]
+proc box_line {kind box} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [format "%s %.3f %.3f %.3f %.3f" $kind [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+}
+puts $boxes [box_line die [$block getDieArea]]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+    puts $boxes [box_line [expr {[$master isBlock] ? "bank" : "cell"}] [$inst getBBox]]
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] { puts $boxes [box_line pin [$bpin getBBox]] }
+}
+close $boxes
+
+# Check every signal pin is on the south edge
+set pins 0
+set off_edge {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr pins
+    if {[[$bterm getBBox] yMin] != [[$block getDieArea] yMin]} { lappend off_edge [$bterm getName] }
+}
+puts $summary [format "pins %d" $pins]
+puts $summary [format "pins_off_south_edge %d" [llength $off_edge]]
+
+# Report timing at SS with placement parasitics
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $report_dir/place_setup.txt
+report_checks -path_delay max -group_path_count 100 -format end -digits 1 >> $report_dir/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/place_hold.txt
+puts $summary [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+# Estimate congestion by global routing
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
+estimate_parasitics -global_routing
+
+# Count the nets whose M7 route guides cross the south row, in each corridor
+# and outside them
+source flow/top/corridors.tcl
+set south_bottom [lindex $corridors 0 3]
+set south_top [lindex $corridors 0 4]
+foreach corridor $corridors { set carried([lindex $corridor 0]) 0 }
+set stray 0
+foreach net [$block getNets] {
+    set seen {}
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ne "M7"} continue
+        set box [$guide getBox]
+        set y1 [ord::dbu_to_microns [$box yMin]]
+        set y2 [ord::dbu_to_microns [$box yMax]]
+        if {$y2 <= $south_bottom + 1.0 || $y1 >= $south_top - 1.0} continue
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set where stray
+        foreach corridor $corridors {
+            lassign $corridor name low high
+            if {$x >= $low && $x <= $high} { set where $name }
+        }
+        if {$where ni $seen} { lappend seen $where }
+    }
+    foreach where $seen {
+        if {$where eq "stray"} { incr stray } else { incr carried($where) }
+    }
+}
+foreach corridor $corridors {
+    set name [lindex $corridor 0]
+    puts $summary [format "corridor_nets %s %d" $name $carried($name)]
+}
+puts $summary [format "m7_nets_outside_corridors %d" $stray]
+puts $summary [format "routed_setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $summary [format "routed_setup_tns_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $summary
+puts "place: summary in $report_dir/place_summary.txt"

@@ -1,0 +1,13 @@
+// Netlist with a third of its cells in SLVT
+module slvt_heavy (
+  input  a,
+  input  b,
+  input  clk,
+  output y
+);
+  wire n1;
+  wire n2;
+  NAND2xp5_ASAP7_75t_SL u_nand (.A(a), .B(b), .Y(n1));
+  INVx1_ASAP7_75t_L u_inv (.A(n1), .Y(n2));
+  DFFHQNx1_ASAP7_75t_L u_flop (.CLK(clk), .D(n2), .QN(y));
+endmodule
