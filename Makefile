@@ -142,3 +142,4 @@ clean-slice:
 .PHONY: FORCE kit synth floorplan pdn global-place place abstract check-slice ci-slice check-scripts early-slice clean-slice
 
 -include flow/top.mk
+-include flow/ci.mk

@@ -23,3 +23,11 @@ sdc = ["constraints/hsd_slice/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+# Slice port budgets: the column stage registers sit just outside the spine edge
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3

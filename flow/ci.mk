@@ -1,0 +1,6 @@
+# Continuous integration
+
+ci:
+	bash scripts/ci.sh
+
+.PHONY: ci
