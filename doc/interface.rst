@@ -96,6 +96,8 @@ axil_rst_n  Only the AXI4-Lite port logic is reset. All ready and valid outputs
             are not affected.
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. If memory
             BIST is running it stops, and the banks return to functional use.
+            Reaching Test-Logic-Reset with five TCK cycles of ``tms`` = 1 has
+            the same effect.
 =========== ========================================================================
 
 No port accepts a transfer while the logic behind it is in reset. After a
@@ -129,11 +131,14 @@ Beats that arrive outside a packet are accepted and discarded. A header that
 arrives while a packet to any slice is open ends that packet, and the slice of
 the ended packet is left empty.
 
-The input accepts one beat a cycle. It stalls (``tready`` = 0) while the
-header at its head names a slice that is busy (see Passes), and while memory
-BIST runs. Data beats are never stalled by the slices. A slice becomes empty
-when its header is accepted and ready when the ``tlast`` beat of its tile is
-accepted.
+The input accepts one beat a cycle into a buffer of two beats. A header
+waits in the buffer while it names a slice that is busy (see Passes), so a
+header for a busy slice and the beat after it can be accepted before
+``tready`` falls. The input also stalls while memory BIST runs. Data beats are
+never stalled by the slices. A slice becomes empty when its header leaves the
+buffer, and ready when the ``tlast`` beat of its tile does, at most two cycles
+after that beat is accepted. A PASS_START written after the host has seen the
+``tlast`` beat accepted therefore always finds the slice ready.
 
 Tile layout and candidates
 --------------------------
@@ -217,7 +222,7 @@ to the slice.
 
 A slice is busy from the pass start until its list has been taken by the
 merge. A PASS_START write is held (no write response) while a slice named in
-its mask is busy or while four passes are already queued. Reads are served
+its mask is busy or while eight passes are already queued. Reads are served
 while a write is held. Passes end in the order in which they started.
 
 Candidate output
@@ -267,7 +272,7 @@ Address   Name          Acc  Fields
 0x000     ID            RO   0x48530100
 0x004     STATUS        RO   [7:0] ready slices (a complete tile is
                              held, busy or not), [15:8] busy slices,
-                             [18:16] queued passes, [24] BIST running,
+                             [19:16] queued passes, [24] BIST running,
                              [25] BIST done
 0x008     PASS_START    WO   [7:0] slice mask, [15:8] pass tag
 0x00C     PASS_COUNT    RO   [15:0] trailers sent since reset
@@ -316,8 +321,9 @@ Setting run starts March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0), with all-zero and all-one words, on all 64 banks in parallel at core
 speed. Starting BIST makes every slice empty and stalls the plane input. done
 rises when the march ends, and the fail flags are valid from then. Clearing
-run returns the banks to functional use. ``rst_n`` and ``trst_n`` also end
-BIST. Allow 3,000 cycles of ``clk`` for the march.
+run returns the banks to functional use. ``rst_n``, ``trst_n`` and Test-Logic-Reset also end
+BIST. After ``rst_n`` a march starts only when run is written 0 and then 1
+again. Allow 3,000 cycles of ``clk`` for the march.
 
 Latency and throughput
 ----------------------

@@ -251,27 +251,33 @@ Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
 The latency is counted from the cycle in which the candidate's last read
-address is presented to a bank. The values in the table are estimates until the
-RTL is complete, and they are replaced by the cycle counts of the RTL.
+address is presented to a bank. The cycle counts below are those of the RTL,
+read from a simulation of test=latency.
 
 .. table:: Latency
 
-   =============================== ======================== ==================
-   Step                            Module                   Cycles (estimate)
-   =============================== ======================== ==================
+   =============================== ======================== ==========
+   Step                            Module                   Cycles
+   =============================== ======================== ==========
    Bank read                       bank_ram                 1
-   Return and reassembly           bank_xbar                1
+   Return and reassembly           bank_xbar                2
    Stage sums                      adder_tree               2
-   Normalize                       norm_threshold           2 to 3
-   Threshold and best stage        norm_threshold           1
-   Ranker insertion                ranker                   1
-   Last bank read to ranked entry                           8 to 9
-   =============================== ======================== ==================
+   Normalize, threshold, best      norm_threshold           4
+   Ranker insertion                ranker                   2
+   Last bank read to ranked entry                           11
+   PASS_START write response to                             3
+   first bank read (port level)
+   Ranked entry to first record                             7
+   on m_axis_cand (port level)
+   =============================== ======================== ==========
 
 The specification's limit is 12 cycles from the last bank read to the ranked
-entry without bank conflicts. test=latency prints read_to_rank_cycles for a
-conflict-free candidate, measured from the last cycle in which ``perf_gather``
-is 1 to the first cycle in which the ranker holds the entry.
+entry without bank conflicts. test=latency measures the cycles from the
+PASS_START write response to the first record of a one-candidate pass, and
+subtracts the two port-level steps of the table and the 16/LANES - 1 cycles of
+reads after the first, which gives read_to_rank_cycles. The two port-level
+steps hold with ``m_axis_cand_tready`` high and with ``axil_clk`` rising with
+alternate ``clk`` edges, as the testbench drives it.
 
 Top
 ---
@@ -281,7 +287,7 @@ Unit               Module         Function
 ================== ============== =====================================================
 Plane input        plane_in       AXI4-Stream slave with skid buffer, header decode,
                                   routing by tdest, pipeline registers per column
-Merge              slice_merge    Pass queue of four, member latch, eight-way merge of
+Merge              slice_merge    Pass queue of eight, member latch, eight-way merge of
                                   the members' lists
 Candidate output   cand_out       64-bit AXI4-Stream master, records and trailer
 Control port       axil_regs      AXI4-Lite slave, register file, configuration bus,

@@ -10,7 +10,6 @@ module core_regs (
   output logic            write_ack,
   output logic            write_error,
 
-  input  logic            read_active,
   input  logic            read_request,
   input  logic [11:2]     read_address,
   output logic            read_ack,
@@ -19,7 +18,7 @@ module core_regs (
 
   input  logic [7:0]      ready,
   input  logic [7:0]      busy,
-  input  logic [2:0]      queue_count,
+  input  logic [3:0]      queue_count,
   input  logic            bist_active,
   input  logic            bist_done,
   input  logic            trailer_sent,
@@ -54,7 +53,6 @@ module core_regs (
   logic            write_request_q;
   logic [9:0]      write_word;
   logic [31:0]     write_data_q;
-  logic            read_active_q;
   logic            read_request_q;
   logic [9:0]      read_word;
 
@@ -97,10 +95,8 @@ module core_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_active_q <= 1'b0;
-      read_active_q  <= 1'b0;
     end else begin
       write_active_q <= write_active;
-      read_active_q  <= read_active;
     end
   end
 
@@ -138,12 +134,16 @@ module core_regs (
 
   assign search_value = write_data_q & search_mask;
 
-  // Refuse search writes during a pass and pass starts during BIST. Hold a
-  // pass start while a named slice is busy or four passes are queued.
+  // Qualify a write with the active flag as well as the toggles. A reset of
+  // the AXI4-Lite side can leave the toggles apart, and a held pass start
+  // must not run again once the slice frees up.
   assign write_pending = write_active_q & (write_request_q != write_ack);
+
+  // Refuse search writes during a pass and pass starts during BIST. Hold a
+  // pass start while a named slice is busy or eight passes are queued.
   assign write_fail    = (search_hit & |busy) | (write_word == WORD_PASS_START & bist_active);
   assign write_hold    = write_word == WORD_PASS_START & ~bist_active
-                       & (|(write_data_q[7:0] & busy) | queue_count[2]);
+                       & (|(write_data_q[7:0] & busy) | queue_count[3]);
   assign write_execute = write_pending & ~write_hold;
   assign write_apply   = write_execute & ~write_fail;
 
@@ -278,7 +278,7 @@ module core_regs (
     if (read_word[9:6] == 4'h0) begin
       case (read_word[5:0])
         WORD_ID[5:0]:         read_select = ID_VALUE;
-        WORD_STATUS[5:0]:     read_select = {6'd0, bist_done, bist_active & ~bist_done, 5'd0,
+        WORD_STATUS[5:0]:     read_select = {6'd0, bist_done, bist_active & ~bist_done, 4'd0,
                                              queue_count, busy, ready};
         WORD_PASS_COUNT[5:0]: read_select = {16'd0, pass_count};
         WORD_CAPS[5:0]:       read_select = {20'd0, SLICES, 4'd0, SLICE_LANES};
@@ -304,7 +304,7 @@ module core_regs (
   end
 
   // Read in two steps: select, then correct the upper half and answer
-  assign read_pending = read_active_q & (read_request_q != read_ack);
+  assign read_pending = read_request_q != read_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

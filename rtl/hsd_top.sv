@@ -59,7 +59,7 @@ module hsd_top (
   // South band
   logic [7:0]           ready;
   logic [7:0]           busy;
-  logic [2:0]           queue_count;
+  logic [3:0]           queue_count;
   logic [7:0]           load_valid;
   logic                 load_first;
   logic                 load_last;
@@ -94,7 +94,6 @@ module hsd_top (
   logic [31:0]          write_data;
   logic                 write_ack;
   logic                 write_error;
-  logic                 read_active;
   logic                 read_request;
   logic [11:2]          read_address;
   logic                 read_ack;
@@ -305,7 +304,6 @@ module hsd_top (
     .write_data    (write_data),
     .write_ack     (write_ack),
     .write_error   (write_error),
-    .read_active   (read_active),
     .read_request  (read_request),
     .read_address  (read_address),
     .read_ack      (read_ack),
@@ -322,7 +320,6 @@ module hsd_top (
     .write_data   (write_data),
     .write_ack    (write_ack),
     .write_error  (write_error),
-    .read_active  (read_active),
     .read_request (read_request),
     .read_address (read_address),
     .read_ack     (read_ack),

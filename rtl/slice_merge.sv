@@ -10,7 +10,7 @@ module slice_merge (
 
   output logic [7:0]      start,
   output logic [7:0]      busy,
-  output logic [2:0]      queue_count,
+  output logic [3:0]      queue_count,
 
   input  logic [7:0]      res_valid,
   output logic [7:0]      res_ready,
@@ -26,12 +26,13 @@ module slice_merge (
   output logic [4:0]      out_count
 );
 
+  localparam int DEPTH   = 8;
   localparam int NODES   = 7;
   localparam int STREAMS = 15;
   localparam int ROOT    = 14;
 
-  logic [3:0][7:0]         queue_members;
-  logic [3:0][7:0]         queue_tags;
+  logic [DEPTH-1:0][7:0]   queue_members;
+  logic [DEPTH-1:0][7:0]   queue_tags;
   logic [7:0]              members;
   logic                    pass_active;
   logic                    pass_end;
@@ -70,22 +71,22 @@ module slice_merge (
   end
 
   // Pass queue, oldest entry first
-  assign pass_active = queue_count != 3'd0;
+  assign pass_active = queue_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= 3'd0;
+      queue_count <= 4'd0;
     end else begin
-      queue_count <= queue_count + {2'b00, pass_start} - {2'b00, pass_end};
+      queue_count <= queue_count + {3'b000, pass_start} - {3'b000, pass_end};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (pass_start && queue_count - {2'b00, pass_end} == 3'(i)) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (pass_start && queue_count - {3'b000, pass_end} == 4'(i)) begin
         queue_members[i] <= members;
         queue_tags[i]    <= pass_tag;
-      end else if (pass_end && i < 3) begin
+      end else if (pass_end && i < DEPTH - 1) begin
         queue_members[i] <= queue_members[i+1];
         queue_tags[i]    <= queue_tags[i+1];
       end

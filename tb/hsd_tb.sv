@@ -6,8 +6,8 @@ module hsd_tb;
   import hsd_tb_pkg::*;
 
   // Fixed latencies from the table "Latency" of the specification
-  localparam int START_TO_FIRST_READ = 0;
-  localparam int RANK_TO_OUTPUT = 0;
+  localparam int START_TO_FIRST_READ = 3;
+  localparam int RANK_TO_OUTPUT = 7;
 
   // Clocks and resets
   real  period_ns = 1.0;

@@ -788,7 +788,7 @@
     start_pass(8'h02);
     wait_cycles(400);
     reg_read(REG_STATUS, status);
-    if (status[7:0] !== 8'hFF || status[9] !== 1'b1 || status[15:10] !== 6'd0 || status[18:16] !== 3'd2) begin
+    if (status[7:0] !== 8'hFF || status[9] !== 1'b1 || status[15:10] !== 6'd0 || status[19:16] !== 4'd2) begin
       fail($sformatf("STATUS %h with two passes waiting", status));
     end
     fork
@@ -807,16 +807,19 @@
     wait_passes();
     note("held PASS_START checked");
 
-    // Four passes fill the queue
+    // Eight passes fill the queue
     u_monitor.ready_hold = 1;
     start_pass(8'h04);
     start_pass(8'h08);
     start_pass(8'h10);
     start_pass(8'h20);
+    for (int i = 0; i < 4; i++) begin
+      start_pass(8'h00);
+    end
     wait_cycles(400);
     reg_read(REG_STATUS, status);
-    if (status[18:16] !== 3'd4) begin
-      fail($sformatf("STATUS %h with four passes queued", status));
+    if (status[19:16] !== 4'd8) begin
+      fail($sformatf("STATUS %h with eight passes queued", status));
     end
 
     // Search registers refuse writes while a slice is busy
@@ -830,7 +833,7 @@
     join_none
     wait_cycles(400);
     if (!u_axil.write_active) begin
-      fail("PASS_START with four passes queued was not held");
+      fail("PASS_START with eight passes queued was not held");
     end
     u_monitor.ready_hold = 0;
     while (u_axil.write_active) begin
@@ -923,8 +926,12 @@
     queue_tile(3, 16 * 60 + 2, 8'h93);
     queue_tile(7, 16 * 61 + 2, 8'h17);
     wait_cycles(300);
-    if (u_plane.beats_accepted != accepted) begin
+    if (u_plane.beats_accepted - accepted > 2) begin
       fail($sformatf("header for busy slice 3 was taken, %0d beats accepted", u_plane.beats_accepted - accepted));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[3] !== 1'b1 || status[11] !== 1'b1) begin
+      fail($sformatf("STATUS %h: a waiting header emptied busy slice 3", status));
     end
     u_monitor.ready_hold = 0;
     wait_passes();
