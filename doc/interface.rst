@@ -295,6 +295,14 @@ The performance counters are 32 bits wide, count in ``clk`` cycles, wrap at
 last candidate has been read from the banks. A bank access is a cycle in which
 the bank's chip enable is asserted, for a gather read, a tile write or BIST.
 
+The access count of a pass is exact. A slice visits its candidates with z
+outer, from -NZ to +NZ, and b inner, from b0 to b0+NB-1. For each harmonic it
+reads a bank only when the word that the harmonic needs differs from the word
+it needed for the previous candidate of the same pass, and always for the
+first candidate. A data beat of a tile writes four words, one access each, up
+to the 512th beat, and a header writes nothing. Each BIST operation is one
+access on each of the 64 banks.
+
 A write to a search register (0x020 to 0x0EC) while any slice is busy is
 answered with SLVERR and has no effect, so a search never sees registers
 change. Accesses to core registers while ``rst_n`` is low, and PASS_START

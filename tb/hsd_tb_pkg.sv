@@ -150,8 +150,7 @@ package hsd_tb_pkg;
   // Expected figures since the last counter clear
   longint expected_candidates = 0;
   longint expected_writes = 0;
-  longint expected_reads_min = 0;
-  longint expected_reads_max = 0;
+  longint expected_reads = 0;
   longint expected_gather_min = 0;
   longint expected_gather_max = 0;
   longint pass_issue_cycles [$];
@@ -166,8 +165,7 @@ package hsd_tb_pkg;
   function automatic void clear_expected_perf();
     expected_candidates = 0;
     expected_writes = 0;
-    expected_reads_min = 0;
-    expected_reads_max = 0;
+    expected_reads = 0;
     expected_gather_min = 0;
     expected_gather_max = 0;
   endfunction
@@ -178,9 +176,6 @@ package hsd_tb_pkg;
       forget_banks(s);
       slice_b0[s] = '0;
       slice_tag[s] = '0;
-    end
-    for (int w = 0; w < TILE_WORDS; w++) begin
-      word_used[w] = 0;
     end
     core_reset();
   endfunction
@@ -353,7 +348,8 @@ package hsd_tb_pkg;
     return int'(shifted);
   endfunction
 
-  bit word_used [TILE_WORDS];
+  // Words of the last candidate
+  int harmonic_word [1:16];
 
   // Score one candidate and return 1 when it enters the list
   function automatic bit evaluate(int slice, int b, int z, output logic [55:0] entry);
@@ -373,7 +369,7 @@ package hsd_tb_pkg;
       if (!power_known[slice][index]) begin
         unknown_reads++;
       end
-      word_used[index >> 2] = 1;
+      harmonic_word[h] = index >> 2;
       total += longint'(bank_power[slice][index]);
       if (h == 2) stage_sum[0] = total;
       if (h == 4) stage_sum[1] = total;
@@ -402,26 +398,28 @@ package hsd_tb_pkg;
     int nb = geometry_nb();
     int nz = geometry_nz();
     int b0 = int'(slice_b0[slice]);
-    int words = 0;
     int candidates = nb * (2 * nz + 1);
+    int last_word [1:16];
+    bit first = 1;
     logic [55:0] entry;
-    for (int w = 0; w < TILE_WORDS; w++) begin
-      word_used[w] = 0;
-    end
-    for (int b = b0; b < b0 + nb; b++) begin
-      for (int z = -nz; z <= nz; z++) begin
+
+    // Count a read per word change, z outer and b inner
+    for (int z = -nz; z <= nz; z++) begin
+      for (int b = b0; b < b0 + nb; b++) begin
         if (evaluate(slice, b, z, entry)) begin
           last_passers++;
           rank_insert(entry);
         end
+        for (int h = 1; h <= 16; h++) begin
+          if (first || harmonic_word[h] != last_word[h]) begin
+            expected_reads++;
+          end
+          last_word[h] = harmonic_word[h];
+        end
+        first = 0;
       end
     end
-    for (int w = 0; w < TILE_WORDS; w++) begin
-      words += int'(word_used[w]);
-    end
     expected_candidates += candidates;
-    expected_reads_min += words;
-    expected_reads_max += 16 * candidates;
     expected_gather_min += (candidates - 1) * (16 / lanes) + 1;
   endfunction
 

@@ -208,6 +208,17 @@
     join
   endtask
 
+  // Pulse rst_n low between two clock edges
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    core_reset();
+    u_plane.reset_state();
+  endtask
+
   task automatic check_identity();
     logic [31:0] caps;
     reg_expect(REG_ID, ID_VALUE, "ID");
@@ -346,9 +357,9 @@
       fail($sformatf("%0s: PERF_GATHER %0d, expected %0d to %0d", when, gather, expected_gather_min,
                      expected_gather_max));
     end
-    if (longint'(access) < writes + expected_reads_min || longint'(access) > writes + expected_reads_max) begin
-      fail($sformatf("%0s: PERF_ACCESS %0d, expected %0d to %0d", when, access, writes + expected_reads_min,
-                     writes + expected_reads_max));
+    if (longint'(access) != writes + expected_reads) begin
+      fail($sformatf("%0s: PERF_ACCESS %0d, expected %0d (%0d writes, %0d reads)", when, access,
+                     writes + expected_reads, writes, expected_reads));
     end
     if (longint'(cycles) < read_start - perf_clear_end - 2 || longint'(cycles) > cycle - perf_clear_start + 2) begin
       fail($sformatf("%0s: PERF_CYCLES %0d, expected %0d to %0d", when, cycles, read_start - perf_clear_end,

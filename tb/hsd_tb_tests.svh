@@ -363,6 +363,106 @@
     check_perf("after BIST");
     check_status(8'h28, 8'h00, 0, "after BIST");
     check_pass_count("after BIST");
+
+    run_stopped_march();
+  endtask
+
+  // March stopped in up(r0, w1), then a search of the words it left
+  task automatic run_stopped_march();
+    localparam int SCAN_ADDRESS = 100;
+    localparam int MARGIN = 16;
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    logic [31:0] status;
+    longint start_cycle;
+    longint length;
+    int reached;
+    int ones_end;
+    int zeros_start;
+    int waited;
+
+    // Start a second march
+    u_jtag.ir_scan(IR_BIST_CTRL, captured);
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    start_cycle = cycle;
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (!status[24] && waited < 100);
+    if (!status[24]) begin
+      fail("second march never showed BIST running");
+    end
+    bist_running = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_ready[s] = 0;
+    end
+
+    // Wait for up(r0, w1) to pass the scan address
+    while (cycle < start_cycle + 256 + 2 * SCAN_ADDRESS) begin
+      @(posedge clk);
+    end
+
+    // Clear run with a scan of the same length, so that both updates lag their scans equally.
+    bist_running = 0;
+    u_jtag.dr_scan(1, 128'h0, data_out);
+    length = cycle - start_cycle;
+    waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (status[24] && waited < 100);
+    if (status[24]) begin
+      fail("BIST still running after run was cleared early");
+    end
+
+    // Expect ones below the reached address and zeros above it
+    reached = int'((length - 256) / 2);
+    ones_end = 32 * (reached - MARGIN);
+    zeros_start = 32 * (reached + MARGIN);
+    note($sformatf("march stopped after %0d cycles, near address %0d of up(r0, w1)", length, reached));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < TILE_POWERS; p++) begin
+        bank_power[s][p] = p < ones_end ? 16'hFFFF : 16'h0000;
+        power_known[s][p] = p < ones_end || p >= zeros_start;
+      end
+    end
+
+    // Make the slices ready on those words
+    for (int s = 0; s < SLICES; s++) begin
+      u_plane.push_header(s, 16 * (60 + s), 8'hB0 + 8'(s), 1'b1);
+    end
+    wait_plane_idle();
+
+    // Read ones for harmonics 1 to 8 and zeros for 9 to 16, two candidates a slice
+    reg_write(REG_GEOMETRY, 32'h0000_0002);
+    for (int h = 1; h <= 16; h++) begin
+      int base;
+      if (h <= 8) begin
+        base = (h - 1) * ((ones_end - 2) / 7);
+      end else begin
+        base = zeros_start + (h - 9) * ((TILE_POWERS - zeros_start - 2) / 7);
+      end
+      reg_write(REG_SEG_BASE + 12'(4 * (h - 1)), 32'(base));
+      reg_write(REG_SEG_PITCH + 12'(4 * (h - 1)), 32'd1);
+    end
+
+    // Score 100 to 400 on those sums
+    for (int stage = 0; stage < 4; stage++) begin
+      int ones = stage < 3 ? 2 << stage : 8;
+      program_stage(stage, ones * 65535 - 100 * (stage + 1), 4096, 0);
+    end
+
+    // Search every slice
+    clear_perf();
+    start_pass(8'hFF);
+    if (last_pass.count != 16) begin
+      fail($sformatf("pass over the march contents predicts %0d records", last_pass.count));
+    end
+    wait_passes();
+    check_perf("after a stopped march");
+    check_status(8'hFF, 8'h00, 0, "after a stopped march");
+    check_pass_count("after a stopped march");
   endtask
 
   // Merged noise passes, empty passes and clamps
@@ -449,9 +549,106 @@
       fail("slice 6 should be a member once loaded");
     end
 
+    check_score_edges();
     check_perf("noise");
     check_status(8'hFF, 8'h00, 0, "noise end");
     check_pass_count("noise end");
+  endtask
+
+  // One-beat tile whose stage sums step by one per slice
+  function automatic int edge_power(int h, int slice);
+    if (h == 1) begin
+      return 30000 + slice;
+    end
+    if (h == 2) begin
+      return 30000;
+    end
+    if (h <= 4) begin
+      return 20000;
+    end
+    return h <= 8 ? 10000 : 5000;
+  endfunction
+
+  // Scale and difference that give a product exactly
+  function automatic bit scale_for_product(longint product, longint stage_sum, output int scale,
+                                           output longint difference);
+    int start = $urandom_range(65535, 1);
+    for (int i = 0; i < 65535; i++) begin
+      int trial = 1 + (start + i) % 65535;
+      if (product % trial == 0) begin
+        difference = product / trial;
+        if (stage_sum - difference >= 0 && stage_sum - difference < (longint'(1) << 20)) begin
+          scale = trial;
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Scores at rounding and clamp edges
+  task automatic check_score_edges();
+    // Load one-beat tiles
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < 16; p++) begin
+        tile_buffer[p] = 16'(edge_power(p + 1, s));
+      end
+      tile_length = 16;
+      u_plane.push_tile(s, 16 * (80 + s), 8'hE0 + 8'(s));
+    end
+
+    // Read harmonic h at power h-1
+    reg_write(REG_GEOMETRY, 32'h0000_0001);
+    for (int h = 1; h <= 16; h++) begin
+      reg_write(REG_SEG_BASE + 12'(4 * (h - 1)), 32'(h - 1));
+      reg_write(REG_SEG_PITCH + 12'(4 * (h - 1)), 32'd1);
+    end
+    wait_plane_idle();
+
+    for (int stage = 0; stage < 4; stage++) begin
+      // Keep every other stage from passing
+      for (int other = 0; other < 4; other++) begin
+        if (other != stage) begin
+          reg_write(REG_THRESH + 12'(4 * other), 32'h0000_7FFF);
+        end
+      end
+
+      // Aim one slice near a multiple of 4096, mostly below MEAN
+      for (int target = 0; target < SLICES; target++) begin
+        longint stage_sum = 0;
+        longint product;
+        longint difference;
+        int score;
+        int offset;
+        int scale;
+        bit found = 0;
+        for (int h = 1; h <= (2 << stage); h++) begin
+          stage_sum += edge_power(h, target);
+        end
+
+        // Choose the low clamp, the top rail or a negative score, and a scale that reaches it
+        for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+          case (target % 4)
+            0: score = -32768;
+            1: score = 32766;
+            default: score = -int'($urandom_range(32767));
+          endcase
+          offset = target % 4 == 3 ? int'($urandom_range(3)) : -1 - int'($urandom_range(3));
+          product = 64'sd4096 * longint'(offset < 0 ? score + 1 : score) + offset;
+          found = scale_for_product(product, stage_sum, scale, difference);
+        end
+        if (!found) begin
+          fail($sformatf("no scale reaches score %0d at stage %0d", score, stage));
+          continue;
+        end
+
+        // Pass down to the lowest score above the clamp
+        program_stage(stage, int'(stage_sum - difference), scale, -32768);
+        start_pass(8'hFF);
+        wait_passes();
+      end
+      note($sformatf("score edges of stage %0d checked", stage));
+    end
   endtask
 
   // Equal scores inside a slice, across slices and across stages
@@ -737,6 +934,50 @@
     check_perf("after trst_n");
     check_status(8'h04, 8'h00, 0, "after trst_n");
     check_pass_count("after trst_n");
+    note("trst_n checked");
+
+    // Load short tiles and read power 0 alone
+    for (int s = 0; s < SLICES; s++) begin
+      queue_random_tile(s, 16 * (40 + s), 8'hC0 + 8'(s), plane_seed + 11 * s, 16);
+    end
+    for (int index = 16; index < 60; index++) begin
+      reg_write(12'(4 * index), 32'd0);
+    end
+    wait_plane_idle();
+
+    // Pulse rst_n mid-gather at two phases. A pulse between two edges holds the core in reset for the
+    // fewest cycles, and counts that were in flight when it came must still be lost.
+    for (int phase = 0; phase < 2; phase++) begin
+      reg_write(REG_GEOMETRY, 32'h0000_3F01);
+      start_pass(8'hFF);
+      wait_cycles(100 + phase);
+      pulse_core_reset();
+      wait_cycles(10);
+      reg_expect(REG_PERF_CANDS, 32'd0, "PERF_CANDS after rst_n in a pass");
+      reg_expect(REG_PERF_GATHER, 32'd0, "PERF_GATHER after rst_n in a pass");
+      reg_expect(REG_PERF_ACCESS, 32'd0, "PERF_ACCESS after rst_n in a pass");
+      check_status(8'h00, 8'h00, 0, "after rst_n in a pass");
+      check_pass_count("after rst_n in a pass");
+
+      // Make the slices ready again on their old bank contents
+      for (int s = 0; s < SLICES; s++) begin
+        u_plane.push_header(s, 16 * (40 + s), 8'hC8 + 8'(s), 1'b1);
+      end
+      wait_plane_idle();
+    end
+    note("rst_n inside a pass checked");
+
+    // Search again after the pulses
+    reg_write(REG_GEOMETRY, 32'h0000_3F01);
+    for (int stage = 0; stage < 4; stage++) begin
+      program_stage(stage, 0, 4096, 100 * stage);
+    end
+    clear_perf();
+    start_pass(8'hFF);
+    wait_passes();
+    check_perf("after rst_n in a pass");
+    check_status(8'hFF, 8'h00, 0, "resets end");
+    check_pass_count("resets end");
   endtask
 
   // Back-pressure, held writes, a full pass queue and refused writes
