@@ -53,7 +53,16 @@ FLOORPLAN_INPUTS := $(SLICE)/synth.v flow/slice/floorplan.tcl flow/slice/macros.
 PDN_INPUTS := $(SLICE)/floorplan.odb flow/slice/pdn.tcl $(FLOW_COMMON)
 GLOBAL_PLACE_INPUTS := $(SLICE)/pdn.odb flow/slice/global_place.tcl $(SLICE_SDC) $(FLOW_COMMON)
 PLACE_INPUTS := $(SLICE)/global_place.odb flow/slice/place.tcl $(SLICE_SDC) $(FLOW_COMMON)
-ABSTRACT_INPUTS := $(SLICE)/place.odb flow/slice/abstract.tcl flow/slice/timing_model.tcl $(SLICE_SDC) $(FLOW_COMMON)
+BACK_END := flow/slice/back_end.tcl flow/slice/corners.tcl
+SCAN_INPUTS := $(SLICE)/place.odb flow/slice/scan.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
+CTS_INPUTS := $(SLICE)/scan.odb flow/slice/cts.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
+GLOBAL_ROUTE_INPUTS := $(SLICE)/cts.odb flow/slice/global_route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
+ROUTE_INPUTS := $(SLICE)/global_route.odb flow/slice/route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
+GDS_INPUTS := $(SLICE)/final.def $(KIT_DIR)/KLayout/asap7.lyt
+ABSTRACT_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/abstract.tcl flow/slice/timing_model.tcl \
+  $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
+ECO_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/eco.tcl flow/slice/eco_list.tcl $(SLICE_SDC) \
+  $(FLOW_COMMON) $(BACK_END)
 
 $(SLICE)/synth.hash: FORCE
 	$(call input_hash,$(SYNTH_INPUTS),$(SLICE_RTL))
@@ -65,8 +74,20 @@ $(SLICE)/global_place.hash: $(GLOBAL_PLACE_INPUTS) FORCE
 	$(call input_hash,$(GLOBAL_PLACE_INPUTS))
 $(SLICE)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call input_hash,$(PLACE_INPUTS))
+$(SLICE)/scan.hash: $(SCAN_INPUTS) FORCE
+	$(call input_hash,$(SCAN_INPUTS))
+$(SLICE)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call input_hash,$(CTS_INPUTS))
+$(SLICE)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call input_hash,$(GLOBAL_ROUTE_INPUTS))
+$(SLICE)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(call input_hash,$(ROUTE_INPUTS))
+$(SLICE)/gds.hash: $(GDS_INPUTS) FORCE
+	$(call input_hash,$(GDS_INPUTS))
 $(SLICE)/abstract.hash: $(ABSTRACT_INPUTS) FORCE
 	$(call input_hash,$(ABSTRACT_INPUTS))
+$(SLICE)/eco.hash: $(ECO_INPUTS) FORCE
+	$(call input_hash,$(ECO_INPUTS))
 
 # Synthesis. ABC gets a fresh temporary folder each run, so that it never reuses a merged
 # Liberty that another run left in its cache.
@@ -90,10 +111,53 @@ $(SLICE)/global_place.odb: $(SLICE)/global_place.hash | $(KIT_LIBS)
 $(SLICE)/place.odb: $(SLICE)/place.hash | $(KIT_LIBS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/place.log flow/slice/place.tcl
 
+# Scan, clock tree and routing. Global routing writes its database only when it has no
+# overflow and setup is within the limit that detailed routing can recover.
+$(SLICE)/scan.odb: $(SLICE)/scan.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/scan.log flow/slice/scan.tcl > /dev/null
+	@grep "^scan: chain\|^scan: wrote" $(LOGS)/scan.log
+
+$(SLICE)/cts.odb: $(SLICE)/cts.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/cts.log flow/slice/cts.tcl > /dev/null
+	@cat $(SLICE)/reports/cts_summary.txt
+
+$(SLICE)/global_route.odb: $(SLICE)/global_route.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route.log flow/slice/global_route.tcl > /dev/null
+	@cat $(SLICE)/reports/global_route_summary.txt
+
+$(SLICE)/final.odb: $(SLICE)/route.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/slice/route.tcl > /dev/null
+	@cat $(SLICE)/reports/route_summary.txt
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# GDS, streamed from the DEF. The technology file names its LEFs relative to the DEF's
+# folder, so it is written there; from anywhere else the GDS loses its vias.
+$(SLICE)/final.gds: $(SLICE)/gds.hash
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) \
+	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(KIT_DIR)/lef/fakeram_256x64.lef
+	GDS_ALLOW_EMPTY=fakeram_256x64 $(TIMED) klayout -zz -rd design_name=hsd_slice -rd in_def=$(SLICE)/final.def \
+	  -rd in_files="$(addprefix $(KIT_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)" \
+	  -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
+	@grep "ERROR\|WARNING\|All LEF cells\|No orphan" $(LOGS)/gds.log
+
+# Hand-off views from the routed slice, one corner a session
 $(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/abstract_lef.log flow/slice/abstract.tcl
 	CORNER=SS $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ss.log flow/slice/timing_model.tcl
 	CORNER=FF $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ff.log flow/slice/timing_model.tcl
+	CORNER=TT $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_tt.log flow/slice/timing_model.tcl
+
+$(SLICE)/views/hsd_slice_ss.lib $(SLICE)/views/hsd_slice_tt.lib $(SLICE)/views/hsd_slice_ff.lib: $(SLICE)/views/hsd_slice.lef
+
+# Timing ECO on the routed slice
+$(SLICE)/eco.odb: $(SLICE)/eco.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/slice/eco.tcl > /dev/null
+	@cat $(SLICE)/reports/eco_summary.txt
 
 $(SLICE)/place.png: $(SLICE)/place.odb flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py $(SLICE)/reports/place_boxes.txt $@ 600
@@ -103,7 +167,14 @@ floorplan: $(SLICE)/floorplan.odb
 pdn: $(SLICE)/pdn.odb
 global-place: $(SLICE)/global_place.odb
 place: $(SLICE)/place.odb $(SLICE)/place.png
-abstract: $(SLICE)/views/hsd_slice.lef
+scan: $(SLICE)/scan.odb
+cts: $(SLICE)/cts.odb
+global-route: $(SLICE)/global_route.odb
+route: $(SLICE)/final.odb
+gds: $(SLICE)/final.gds
+views: $(SLICE)/views/hsd_slice.lef
+abstract: views
+eco: $(SLICE)/eco.odb
 
 # Own checks on the built slice
 check-slice: $(SLICE)/place.odb
@@ -139,7 +210,8 @@ early-slice: $(SLICE)/place.odb
 clean-slice:
 	rm -rf $(SLICE)
 
-.PHONY: FORCE kit synth floorplan pdn global-place place abstract check-slice ci-slice check-scripts early-slice clean-slice
+.PHONY: FORCE kit synth floorplan pdn global-place place scan cts global-route route gds views abstract eco \
+  check-slice ci-slice check-scripts early-slice clean-slice
 
 -include flow/top.mk
 -include flow/ci.mk

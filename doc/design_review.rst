@@ -3,7 +3,7 @@ Design review
 
 The architecture was reviewed before design work by working concrete cases
 through it, and each fault below was shown with its failing case. The fixes
-are part of doc/spec.rst and doc/interface.rst. Runs are named as in the
+are part of the specification and the interface definition. Runs are named as in the
 testbench (test=workload, test=latency, test=virus, test=bist and the bench
 runs noise, ties, sources, b0, resets, stress and model). The gather figures
 come from ``python3 model/gather_model.py``.
@@ -168,43 +168,46 @@ come from ``python3 model/gather_model.py``.
        from the port to the bank write.
      - stress
    * - 18
-     - doc/interface.rst leaves open whether a PASS_START that is held behind
+     - The interface definition leaves open whether a PASS_START that is held behind
        a busy slice and then dropped by axil_rst_n still starts its pass when
        the slice becomes free.
      - Medium
-     - doc/interface.rst must state the outcome. A dropped write should start
-       no pass unless it had taken effect, and the host can tell from
+     - The interface definition now states it: a held PASS_START that
+       axil_rst_n drops starts no pass, and the host can tell from
        PASS_COUNT.
      - resets
    * - 19
-     - doc/interface.rst says that a pass with no member ends at once and
+     - The interface definition says that a pass with no member ends at once and
        also that passes end in the order they started. With an earlier pass
        stalled by m_axis_cand_tready = 0, the two rules give different
        outputs.
      - Low
      - The order rule takes precedence, so the empty pass's trailer follows
-       every earlier pass. doc/interface.rst should say so.
+       every earlier pass. The interface definition now says so.
      - stress
    * - 20
-     - doc/interface.rst does not say whether a busy slice reads as ready in
+     - The interface definition does not say whether a busy slice reads as ready in
        STATUS, so a host polling for ready slices cannot rely on the bit.
      - Low
-     - A busy slice still holds a complete tile and should read as ready. The
-       model cases poll ready and not busy together.
+     - A busy slice still holds a complete tile and reads as ready, as the
+       interface definition now states. The model cases poll ready and not
+       busy together.
      - model
    * - 21
-     - doc/interface.rst gives no outcome for b0 + NB - 1 above 2^22 - 1,
+     - The interface definition gives no outcome for b0 + NB - 1 above 2^22 - 1,
        where the 22-bit b field of a record wraps, or for NB = 0.
      - Low
-     - The host must keep NB at 1 or more and b0 at most 2^22 - NB. The model
-       treats NB = 0 as a tile without candidates.
+     - NB = 0 is a tile without candidates, whose slice returns an empty
+       list, and b is kept modulo 2^22, so the host keeps b0 at most
+       2^22 - NB. The RTL walked 128 bins for NB = 0 and was changed.
      - model
    * - 22
-     - doc/interface.rst lists every scan port on clk, but chains 70 and 71
+     - The interface definition lists every scan port on clk, but chains 70 and 71
        hold axil_clk flip-flops.
      - Low
-     - scan_in[71:70] and scan_out[71:70] belong to axil_clk. Both clocks
-       run at 10 ns in shift mode, so the constraints are unaffected.
+     - scan_in[71:70] and scan_out[71:70] belong to axil_clk, as the
+       interface definition now says. Both clocks run at 10 ns in shift mode,
+       so the constraints are unaffected.
      - Scan shift simulation through every chain
    * - 23
      - The architecture listed a candidate-step host register, which the

@@ -92,8 +92,9 @@ rst_n       Every ``clk`` register returns to its reset value: slices become
             and have no effect.
 axil_rst_n  Only the AXI4-Lite port logic is reset. All ready and valid outputs
             of the port are 0 while ``axil_rst_n`` is low. An access in progress
-            is dropped and gets no response. Search registers, passes and tiles
-            are not affected.
+            is dropped and gets no response. A PASS_START that is held when
+            the reset asserts starts no pass. Search registers, passes already
+            started and tiles are not affected.
 trst_n      The TAP returns to Test-Logic-Reset with IDCODE selected. If memory
             BIST is running it stops, and the banks return to functional use.
             Reaching Test-Logic-Reset with five TCK cycles of ``tms`` = 1 has

@@ -11,7 +11,7 @@ candidates. The top loads tiles from a 256-bit AXI4-Stream input, starts
 passes, merges the slices' lists and sends each pass's result on a 64-bit
 AXI4-Stream output.
 
-Every port, register and output format is defined in doc/interface.rst, and
+Every port, register and output format is defined in the interface definition (Interface), and
 this document does not repeat them. It gives the function in the detail that a
 model needs, the microarchitecture, the clocks and modes, the floorplan and the
 power grid, with the derivation of the main sizes and margins. The reference
@@ -337,7 +337,7 @@ Resets
 ------
 
 ``rst_n``, ``axil_rst_n`` and ``trst_n`` are active low. The effect of each
-reset alone is defined in doc/interface.rst. ``rst_n`` and ``axil_rst_n``
+reset alone is defined in the interface definition, section Clocks and resets. ``rst_n`` and ``axil_rst_n``
 assert asynchronously and release through a ``reset_sync`` in their own clock
 domain. The core flip-flops use synchronous reset, because the ASAP7 scan
 flip-flops have none. ``trst_n`` clears the TAP flip-flops directly, as IEEE

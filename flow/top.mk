@@ -6,8 +6,9 @@ TOP_OPENROAD := openroad -no_init -exit -threads 4
 TOP_FLOW := flow/common/kit.tcl flow/top/config.tcl
 
 # Top RTL: every file but the slice's own, since the top reads the slice as
-# a black box from its timing view; the wrappers are shared
-TOP_SHARED := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+# a black box from its timing view; the wrappers and the stream register are
+# shared
+TOP_SHARED := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/stream_register.sv
 TOP_RTL ?= $(sort $(filter-out $(SLICE_RTL),$(wildcard rtl/*.sv)) $(filter $(TOP_SHARED),$(wildcard rtl/*.sv)))
 TOP_SDC := $(wildcard constraints/hsd_top/*.sdc)
 
@@ -19,9 +20,9 @@ TOP_VIEWS := $(SLICE)/views
 else
 TOP_VIEWS := $(TOP)/provisional
 endif
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
 TOP_VIEW_DEPS := $(if $(filter provisional,$(SLICE_VIEWS)),$(TOP)/provisional/hsd_slice.lef)
-TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
 
 # Own unzipped kit Liberty, so that cleaning the slice cannot remove it
 # from under a top run
@@ -37,7 +38,7 @@ $(TOP_KIT)/%.lib:
 $(TOP)/provisional/hsd_slice.lef: flow/top/slice_views.tcl
 	tclsh flow/top/slice_views.tcl $(TOP)/provisional
 
-$(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_ff.lib: $(TOP)/provisional/hsd_slice.lef
+$(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_tt.lib $(TOP)/provisional/hsd_slice_ff.lib: $(TOP)/provisional/hsd_slice.lef
 
 # Copy the chosen views at synthesis, so that a slice rebuild during a top
 # run cannot change them under a later stage
@@ -65,8 +66,8 @@ $(TOP)/synth.v: $(TOP)/synth.hash | $(TOP_KIT_LIBS)
 	@mkdir -p $(TOP_LOGS)
 	rm -rf $(TOP)/tmp && mkdir -p $(TOP)/tmp
 	RTL_FILES="$(TOP_RTL)" $(TOP_RUN) TMPDIR=$(TOP)/tmp yosys -c flow/top/synth.tcl -l $(TOP_LOGS)/synth.log > /dev/null
-	@grep -m1 -A1 "port bits" $(TOP)/reports/synth_stat.txt
-	@grep "Chip area" $(TOP)/reports/synth_stat.txt
+	@grep -A5 "design hierarchy" $(TOP)/reports/synth_stat.txt | tail -n 1
+	@grep "Chip area for top module" $(TOP)/reports/synth_stat.txt
 
 # Floorplan, pins and taps, then the power grid
 $(TOP)/floorplan.odb: $(TOP)/floorplan.hash | $(TOP_KIT_LIBS)
@@ -103,6 +104,7 @@ check-channels: $(TOP)/place.odb
 	CHANNELS_DB=$(TOP)/place.odb $(TOP_OPENROAD) scripts/check_channels.tcl
 
 check-channels-bad:
+	@mkdir -p $(TOP_LOGS)
 	@if CHANNELS_DEF=tests/cases/bad_channels.def CHANNELS_LEF=tests/cases/bad_channels.lef \
 	    $(TOP_OPENROAD) scripts/check_channels.tcl > $(TOP_LOGS)/check_channels_bad.log 2>&1; then \
 	  echo "check-channels-bad: passed a bad floorplan"; exit 1; fi

@@ -34,7 +34,6 @@ module axil_regs (
   input  logic        write_ack,
   input  logic        write_error,
 
-  output logic        read_active,
   output logic        read_request,
   output logic [11:2] read_address,
   input  logic        read_ack,
@@ -50,6 +49,7 @@ module axil_regs (
   logic bvalid;
   logic arready;
   logic rvalid;
+  logic read_active;
   logic write_issue;
   logic write_return;
   logic read_issue;

@@ -27,7 +27,8 @@ module cand_out (
 
   // Output register
   stream_register #(
-    .WIDTH(65)
+    .WIDTH(65),
+    .SKID (1'b0)
   ) u_output (
     .clk      (clk),
     .rst_n    (rst_n),

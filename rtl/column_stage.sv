@@ -119,7 +119,8 @@ module column_stage (
   // Result links
   for (genvar s = 0; s < 2; s++) begin : gen_link
     stream_register #(
-      .WIDTH(57)
+      .WIDTH(57),
+      .SKID (1'b0)
     ) u_link (
       .clk      (clk),
       .rst_n    (rst_in_n),

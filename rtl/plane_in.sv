@@ -124,11 +124,9 @@ module plane_in (
   // Mark the 512th beat as last as well, so that a slice always sees the
   // end of its tile even when the packet runs on past the banks.
   always_ff @(posedge clk) begin
-    if (take) begin
-      load_first <= head_user;
-      load_last  <= head_last | (~head_user & beat_count == LAST_BEAT);
-      load_data  <= head_data;
-    end
+    load_first <= head_user;
+    load_last  <= head_last | (~head_user & beat_count == LAST_BEAT);
+    load_data  <= head_data;
   end
 
 endmodule

@@ -96,7 +96,8 @@ module slice_merge (
   // Input buffers near the merge
   for (genvar k = 0; k < 8; k++) begin : gen_leaf
     stream_register #(
-      .WIDTH(57)
+      .WIDTH(57),
+      .SKID (1'b0)
     ) u_leaf (
       .clk      (clk),
       .rst_n    (rst_n),
@@ -123,6 +124,13 @@ module slice_merge (
     localparam int B = 2 * n + 1;
     localparam int Y = 8 + n;
 
+    logic        a_valid;
+    logic        a_end;
+    logic [55:0] a_data;
+    logic        b_valid;
+    logic        b_end;
+    logic [55:0] b_data;
+    logic        open;
     logic        both_valid;
     logic        both_end;
     logic        pop_a;
@@ -134,20 +142,27 @@ module slice_merge (
     logic        push_end;
     logic [55:0] push_data;
 
-    // Order by score, highest first, then by key, lowest first
-    assign a_first = {~stream_data[A][55], stream_data[A][54:40], ~stream_data[A][39:0]} >=
-                     {~stream_data[B][55], stream_data[B][54:40], ~stream_data[B][39:0]};
+    assign a_valid = stream_valid[A];
+    assign a_end   = stream_end[A];
+    assign a_data  = stream_data[A];
+    assign b_valid = stream_valid[B];
+    assign b_end   = stream_end[B];
+    assign b_data  = stream_data[B];
+    assign open    = pass_active & ~node_done[n];
 
-    assign both_valid = pass_active & ~node_done[n] & stream_valid[A] & stream_valid[B];
-    assign both_end   = stream_end[A] & stream_end[B];
+    // Order by score, highest first, then by key, lowest first
+    assign a_first = {~a_data[55], a_data[54:40], ~a_data[39:0]} >= {~b_data[55], b_data[54:40], ~b_data[39:0]};
+
+    assign both_valid = open & a_valid & b_valid;
+    assign both_end   = a_end & b_end;
 
     // Pick the next entry in order. After the sixteenth record has gone
     // out, take whatever either side offers and drop it, so that the lists
-    // drain at two entries a cycle per node.
+    // drain without waiting for their order.
     always_comb begin
       push_valid = 1'b0;
       push_end   = 1'b0;
-      push_data  = stream_data[A];
+      push_data  = a_data;
       pop_a      = 1'b0;
       pop_b      = 1'b0;
       finish     = 1'b0;
@@ -158,14 +173,14 @@ module slice_merge (
         pop_b      = push_ready;
         finish     = push_ready;
       end else if (flush) begin
-        pop_a = pass_active & ~node_done[n] & stream_valid[A] & ~stream_end[A];
-        pop_b = pass_active & ~node_done[n] & stream_valid[B] & ~stream_end[B];
+        pop_a = open & a_valid & ~a_end;
+        pop_b = open & b_valid & ~b_end;
       end else if (both_valid) begin
         push_valid = 1'b1;
-        if (stream_end[B] || (!stream_end[A] && a_first)) begin
+        if (b_end || (!a_end && a_first)) begin
           pop_a = push_ready;
         end else begin
-          push_data = stream_data[B];
+          push_data = b_data;
           pop_b     = push_ready;
         end
       end
@@ -176,7 +191,8 @@ module slice_merge (
     assign node_finish[n] = finish;
 
     stream_register #(
-      .WIDTH(57)
+      .WIDTH(57),
+      .SKID (1'b0)
     ) u_node (
       .clk      (clk),
       .rst_n    (rst_n),

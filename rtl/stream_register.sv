@@ -1,6 +1,7 @@
-// Stream register with skid entry
+// Stream register
 module stream_register #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit SKID  = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,38 +15,60 @@ module stream_register #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             main_load;
+  if (SKID) begin : gen_skid
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             main_load;
 
-  // Take a beat only while the skid entry is free, so that in_ready comes
-  // straight from a flip-flop and no ready path runs through this stage.
-  assign in_ready  = ~skid_valid;
-  assign main_load = out_ready | ~out_valid;
+    // Take a beat only while the skid entry is free, so that in_ready comes
+    // straight from a flip-flop at one beat a cycle.
+    assign in_ready  = ~skid_valid;
+    assign main_load = out_ready | ~out_valid;
 
-  // Valid flags
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (main_load) begin
-      out_valid  <= skid_valid | in_valid;
-      skid_valid <= 1'b0;
-    end else if (in_valid && !skid_valid) begin
-      skid_valid <= 1'b1;
+    // Valid flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid  <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (main_load) begin
+        out_valid  <= skid_valid | in_valid;
+        skid_valid <= 1'b0;
+      end else if (in_valid && !skid_valid) begin
+        skid_valid <= 1'b1;
+      end
     end
-  end
 
-  // Data
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      out_data <= skid_valid ? skid_data : in_data;
+    // Data
+    always_ff @(posedge clk) begin
+      if (main_load) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!skid_valid) begin
-      skid_data <= in_data;
+    always_ff @(posedge clk) begin
+      if (!skid_valid) begin
+        skid_data <= in_data;
+      end
+    end
+  end else begin : gen_single
+    // Take a beat only while empty, at one beat every two cycles, where
+    // the rate matters less than the area.
+    assign in_ready = ~out_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        out_valid <= 1'b0;
+      end else if (out_valid) begin
+        out_valid <= ~out_ready;
+      end else begin
+        out_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!out_valid) begin
+        out_data <= in_data;
+      end
     end
   end
 

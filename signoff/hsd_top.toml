@@ -27,9 +27,52 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "hsd_slice"
-lef = "build/hsd_slice/views/hsd_slice.lef"
+lef = "build/hsd_top/views/hsd_slice.lef"
 gds = "build/hsd_slice/final.gds"
-lib = { slow = "build/hsd_slice/views/hsd_slice_ss.lib", fast = "build/hsd_slice/views/hsd_slice_ff.lib" }
+lib = { slow = "build/hsd_top/views/hsd_slice_ss.lib", typical = "build/hsd_top/views/hsd_slice_tt.lib", fast = "build/hsd_top/views/hsd_slice_ff.lib" }
+
+# Functional interfaces keep their budgets in shift mode
+[[timing.port]]
+name = "s_axis_plane_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "m_axis_cand_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Scan ports: 40% of the 10 ns shift period, and of the core period otherwise
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# TAP reset, released against tck like the other JTAG inputs
+[[timing.port]]
+name = "trst_n"
+input_pct = [0.0, 40.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 # JTAG inputs are asynchronous to the core clock
 [[crossing]]

@@ -2,7 +2,7 @@
 
 source flow/common/kit.tcl
 source flow/slice/config.tcl
-read_db $build_dir/place.odb
+read_db $build_dir/final.odb
 file mkdir $build_dir/views
 set lef $build_dir/views/hsd_slice.lef
 

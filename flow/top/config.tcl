@@ -15,6 +15,7 @@ set slice_lib(FF) $views_dir/hsd_slice_ff.lib
 # Synthesis
 set clock_period_ps 1000
 set synth_vts {L}
+set keep_modules {column_stage*}
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
@@ -31,7 +32,10 @@ set x_step 0.432
 set row_height 0.270
 set core_margin 0.270
 set slice_keepout 1.08
+set channel_keepout 6.0
 set corridor_width 26.0
+set corridor_fill 0.8
+set pin_clearance 1.0
 set min_band_height 25.0
 set min_routing_layer M2
 set max_routing_layer M7
@@ -52,6 +56,8 @@ set pad_size 16.0
 
 # Placement
 set place_density 0.55
+set max_displacement {30 80}
+set congestion_iterations 10
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set port_buffer BUFx2_ASAP7_75t_L

@@ -73,41 +73,69 @@ foreach entry $slices {
     puts [format "floorplan: %-12s column %d row %d at (%.3f, %.3f) %s" [$inst getName] $column $row $x $y $orient]
 }
 
-# Keep cells out of the channels between the columns. Each column's buses
-# climb over its south-row slice in an M7 corridor, so the channels need no
-# logic, and cells placed there would string the band's logic up between
-# the slices.
-set spine_bottom [expr {$band + $slice_height}]
-set spine_top [expr {$spine_bottom + $spine}]
-set row_top [expr {$die_height - $core_margin}]
-for {set column 0} {$column < 3} {incr column} {
-    set left [expr {$column * $column_pitch + $slice_width}]
-    set right [expr {($column + 1) * $column_pitch}]
-    foreach {bottom top} [list $band $spine_bottom $spine_top $row_top] {
-        odb::dbBlockage_create $block {*}[lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}]
-    }
-}
-
-# Reserve the M7 corridors and block M7 over the rest of the south row
+# Reserve the M7 corridors and block M7 over the rest of the south row.
+# The floorplan keeps each corridor on its slice for the later stages.
 source flow/top/corridors.tcl
 foreach corridor $corridors {
-    lassign $corridor name low high bottom top
-    set box [[$block findInst $name] getBBox]
+    lassign $corridor name low high bottom top nets
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
     set left [ord::dbu_to_microns [$box xMin]]
     set right [ord::dbu_to_microns [$box xMax]]
     foreach {x1 x2} [list $left $low $high $right] {
         if {$x2 - $x1 < $m7_pitch} continue
         odb::dbObstruction_create $block $m7 {*}[lmap value [list $x1 $bottom $x2 $top] {ord::microns_to_dbu $value}]
     }
-    puts [format "floorplan: %-12s M7 corridor x %.3f to %.3f um (%d tracks)" $name $low $high $corridor_tracks]
+    odb::dbStringProperty_create $inst corridor [list $low $high $bottom $top]
+    puts [format "floorplan: %-12s M7 corridor x %.3f to %.3f um, %d tracks for %d nets" \
+        $name $low $high [expr {round(($high - $low) / $m7_pitch)}] $nets]
+}
+
+# Block M2 to M6 over every slice, short of its pin edge. The slice's
+# abstract shows its own wiring unbloated, and the top must not route
+# through the gaps on the slice's layers.
+foreach entry $slices {
+    set box [[lindex $entry 1] getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set y1 [$box yMin]
+    set y2 [$box yMax]
+    set clearance [ord::microns_to_dbu $pin_clearance]
+    if {[[lindex $entry 1] getOrient] eq "R0"} {
+        set y2 [expr {$y2 - $clearance}]
+    } else {
+        set y1 [expr {$y1 + $clearance}]
+    }
+    foreach layer {M2 M3 M4 M5 M6} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2
+    }
+}
+
+# Block M2 to M6 in the channels between the columns, outside the spine, so
+# that every net between the band and the spine climbs on M7
+set spine_bottom [expr {$band + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+for {set column 0} {$column < 3} {incr column} {
+    set left [expr {$column * $column_pitch + $slice_width}]
+    set right [expr {($column + 1) * $column_pitch}]
+    foreach layer {M2 M3 M4 M5 M6} {
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        foreach {bottom top} [list $band $spine_bottom $spine_top [expr {$die_height - $core_margin}]] {
+            odb::dbObstruction_create $block $tech_layer {*}[lmap value [list $left $bottom $right $top] {ord::microns_to_dbu $value}]
+        }
+    }
 }
 
 # Place the pins
 source flow/top/pin_order.tcl
 
-# Insert taps and endcaps; the row cut around each slice is its keep-out
+# Insert taps and endcaps, cutting the rows around each slice. The cut
+# across is wider than half a channel, so the channels between the columns
+# keep no rows: every column's buses climb over the south-row slice in its
+# M7 corridor, and cells left in a channel would string the band's logic
+# up between the slices.
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x $slice_keepout -halo_width_y $slice_keepout
+    -halo_width_x $channel_keepout -halo_width_y $slice_keepout
 
 # Save
 file mkdir $build_dir/reports
@@ -118,7 +146,7 @@ puts $report [format "channel_um %.3f" [expr {$column_pitch - $slice_width}]]
 puts $report [format "spine_um %.3f" $spine]
 puts $report [format "band_um %.3f" $band]
 foreach corridor $corridors {
-    puts $report [format "corridor %s %.3f %.3f %.3f %.3f" {*}$corridor]
+    puts $report [format "corridor %s %.3f %.3f %.3f %.3f %d" {*}$corridor]
 }
 close $report
 puts "floorplan: wrote $build_dir/floorplan.odb"

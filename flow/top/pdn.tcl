@@ -11,21 +11,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Swap the M7 blockages for keep-outs over the corridors while the grid is
-# built, because pdngen cuts its straps at every M7 blockage. The straps
-# then stay out of the corridors and cover the rest of the south row.
+# Lift the routing blockages while the grid is built, because pdngen cuts
+# its straps and vias at every blockage, and keep only the corridors clear.
+# The M7 straps then cover the south row outside the corridors.
 set m7 [[ord::get_db_tech] findLayer M7]
 set blockages {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] ne $m7} continue
-    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blockages [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
 }
-source flow/top/corridors.tcl
 set keepouts {}
-foreach corridor $corridors {
-    lassign $corridor name low high bottom top
+foreach inst [$block getInsts] {
+    set corridor [odb::dbStringProperty_find $inst corridor]
+    if {$corridor eq "NULL"} continue
+    lassign [$corridor getValue] low high bottom top
     lappend keepouts [odb::dbObstruction_create $block $m7 \
         [ord::microns_to_dbu $low] 0 [ord::microns_to_dbu $high] [ord::microns_to_dbu $top]]
 }
@@ -60,7 +60,7 @@ pdngen
 
 # Restore the blockages
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
-foreach box $blockages { odb::dbObstruction_create $block $m7 {*}$box }
+foreach blockage $blockages { odb::dbObstruction_create $block {*}$blockage }
 
 # Replace the edge pins that pdngen adds with the bump pads: bumps stand on
 # a 50 um grid centred on the die, VDD and VSS as a checkerboard, and each

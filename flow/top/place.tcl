@@ -32,8 +32,9 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 puts "place: repaired design"
 
-# Legalize
-detailed_placement
+# Legalize. Repair buffers on a column bus can land over a slice, up to
+# half a slice height (in um) from the nearest row, so let them move that far.
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 puts "place: placement legal"
@@ -125,13 +126,19 @@ puts $summary [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
-# Estimate congestion by global routing
-global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
+# Estimate congestion by global routing, with a bounded number of rip-up
+# rounds: the figure is an estimate, and a congested run would take hours
+global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $report_dir/place_congestion.rpt
 estimate_parasitics -global_routing
 
 # Count the nets whose M7 route guides cross the south row, in each corridor
 # and outside them
-source flow/top/corridors.tcl
+set corridors {}
+foreach inst [$block getInsts] {
+    set corridor [odb::dbStringProperty_find $inst corridor]
+    if {$corridor ne "NULL"} { lappend corridors [list [$inst getName] {*}[$corridor getValue]] }
+}
 set south_bottom [lindex $corridors 0 3]
 set south_top [lindex $corridors 0 4]
 foreach corridor $corridors { set carried([lindex $corridor 0]) 0 }

@@ -149,6 +149,7 @@ puts "slice_views: wrote $out_dir/hsd_slice.lef"
 # Write one timing model a corner (ps, fF): setup, hold, clock to output
 set corners {
     ss 0.63 100 {80 10 350}
+    tt 0.70 25  {60 8 260}
     ff 0.77 25  {40 5 180}
 }
 foreach {corner volts temperature figures} $corners {

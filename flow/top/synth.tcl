@@ -14,8 +14,13 @@ foreach lib [kit_libs SS {L R}] { read_liberty -lib $lib }
 read_liberty -lib $slice_lib(SS)
 
 # Elaborate
-read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$rtl_files
+read_slang --top $design --keep-hierarchy -D SYNTHESIS --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
+
+# Keep the column stages whole. Their four copies hold the same data, and
+# flat synthesis would merge them into one register serving the whole die.
+setattr -mod -set keep_hierarchy 1 {*}$keep_modules
+puts "synth: kept modules: [tee -q -s result.string select -list-mod A:keep_hierarchy]"
 
 # Generic synthesis
 synth -top $design -flatten -booth -noabc

@@ -1,0 +1,41 @@
+# Timing sessions
+
+# Read both corners into one session, with the bank's typical view in each
+# The RVT FF group is a later release whose XOR, XNOR and half-adder arcs are split apart
+# from the SS group's (STA-1111), so those few cells are timed less exactly at FF here.
+# Sign-off reads one corner at a time. The bank's second read only warns (STA-1140).
+proc read_corners {vts} {
+  global kit_dir bank_lib
+  define_corners ss ff
+  source $kit_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  foreach corner {SS FF} name {ss ff} {
+    foreach lib [kit_libs $corner $vts] { read_liberty -corner $name $lib }
+    read_liberty -corner $name $bank_lib
+  }
+}
+
+# Write worst setup and hold at each corner, in ps, to the log and a summary
+proc report_corners {stage channel} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set figures [list \
+      setup_wns_ps [sta::worst_slack_scene $scene max] \
+      setup_tns_ps [sta::total_negative_slack_scene_cmd $scene max] \
+      hold_wns_ps [sta::worst_slack_scene $scene min]]
+    foreach {name value} $figures {
+      set line [format "%s_%s %.1f" $corner $name [sta::time_sta_ui $value]]
+      puts $channel $line
+      puts "$stage: $line"
+    }
+  }
+}
+
+# Free the test and BIST selects
+# Each mode's SDC holds them constant, which would hide the shift and BIST paths from
+# repair. Their own switching is never timed, because every mode holds them.
+proc free_mode_selects {selects} {
+  unset_case_analysis [get_ports $selects]
+  set_false_path -from [get_ports $selects]
+}
