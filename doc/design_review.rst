@@ -142,7 +142,9 @@ come from ``python3 model/gather_model.py``.
        chip enable, and bank clocks run for every cycle a slice is active. The
        virus keeps all slices active, restarting passes on resident tiles, so
        every bank draws its access power. bank_access_pct is reported from
-       PERF_ACCESS (about 20%) and is not read as the clock activity.
+       PERF_ACCESS (44.5% in test=virus, with NB = 1, NZ = 63 and a row
+       pitch that spreads the harmonics over the banks) and is not read as the
+       clock activity. The gap to every bank in every cycle stays open.
      - test=virus, power and IR at both levels
    * - 15
      - With fewer than eight lanes the loaded rate misses 3.0. At six lanes
@@ -156,7 +158,7 @@ come from ``python3 model/gather_model.py``.
        500 wires once scan, BIST, performance and both result links are
        counted, which is 32 um of M7 tracks at full use.
      - Medium
-     - The corridor is reserved at 48 um, which is 67% track use.
+     - The corridor is reserved at 40.1 um, which is about 80% track use.
      - Top global route without overflow in the corridors
    * - 17
      - A slice is ready when its tlast beat is accepted at the port, while the

@@ -411,23 +411,24 @@ the spine, and the north row is flipped (FS) so that every slice's ports face
 the spine. Column c holds slice c in the south row and slice c+4 in the north
 row, and the column's registers sit in the spine between them.
 
-The slice outline follows from its area.
+The slice outline follows from its area. The first synthesis of the full
+slice replaced the plan's estimate of 24,000 cells.
 
 ============================================================= ============
 Item                                                          Value
 ============================================================= ============
-Synthesized logic of 24,000 cells (estimate)                  2,920 um2
-Logic after scan, repair, clock tree and hold buffers (x 1.3) 3,800 um2
+Synthesized slice logic, 44,130 cells (LEF area)              5,892 um2
+Logic after scan, repair, clock tree and hold buffers (x 1.3) 7,660 um2
 Eight banks of 16.72 x 42.0 um                                5,618 um2
-Total at 53% utilization                                      17,770 um2
-Slice outline                                                 140 x 127 um
+Core at 53% utilization                                       25,052 um2
+Slice die, aspect 1.1, on the tracks' common period           169.344 x 155.520 um
 ============================================================= ============
 
-The die follows from the slices. Four slices and three channels of 12 um are
-596 um wide, which with two 7 um margins gives 610 um. Two rows and the spine
-are 266 um tall, and a 32 um south band and a 7 um margin make 305 um. The die
-is therefore 610 x 305 um, and the figures are replaced by the first synthesis.
-Every channel between slices, the spine included, is at most 12 um wide.
+The die follows from the slices. Four slices and three channels of 11.664 um
+across, with margins, give 712.368 um. Two rows of slices, the 11.880 um spine
+and a 32.940 um south band give 356.130 um, so the die is 712.368 x 356.130 um,
+a 2:1 rectangle. Every channel between slices, the spine included, is at most
+12 um wide.
 
 Inside a slice the eight banks sit next to the spine edge, where the load bus
 enters. They form four columns of two banks. The columns face each other in
@@ -442,8 +443,8 @@ Pins
 ================== ====== ============ ====================================
 Edge               Pins   Edge length  Use at 0.192 um (four M5 tracks)
 ================== ====== ============ ====================================
-Die, south         591    610 um       113 um
-Slice, spine       408    140 um       78 um
+Die, south         591    712 um       113 um
+Slice, spine       408    169 um       78 um
 ================== ====== ============ ====================================
 
 All top ports are on the south edge in the HBM controller's bit order. A
@@ -473,9 +474,8 @@ Reset                            1
 Total                            500
 ================================ =======
 
-The 500 wires take 32 um of M7 at its 64 nm pitch. At 70% track use the
-corridor is 46 um wide, and it is reserved at 48 um near the middle of each
-south-row slice. Horizontal top wiring stays in the south band and the spine.
+The 500 wires take 32 um of M7 at its 64 nm pitch. The corridor is reserved
+at 40.1 um over each south-row slice, which is about 80% track use. Horizontal top wiring stays in the south band and the spine.
 
 Timing across the slice boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,6 +530,34 @@ estimate of about 2.6 W/mm2 gives 0.48 W on the die, of which the banks take
 181 mW. At 1.25 times and 0.7 V that is about 24 mA per VDD bump (estimate).
 The hot spots are expected over each slice's bank block, where the crossbar
 needs the M5 and M6 tracks that added straps would take.
+
+Size
+----
+
+The slice is about twice the plan's estimate of 24,000 cells. The crossbar
+holds a 64-bit word register for each harmonic and a reassembly buffer of four
+candidates of 16 powers, 2,048 flip-flops between them, and the ranker and the
+normalizer (four 21 x 16-bit multipliers) each take about 8,000 cells. None of
+these scale with the number of lanes, so LANES moves the count little. The
+table gives the synthesized slice for each setting, from the slice synthesis
+script with the parameter overridden.
+
+======= ================= ===============
+LANES   Synthesized cells Area (um2)
+======= ================= ===============
+4       40,365            10,878
+5       41,038            10,981
+6       41,794            11,090
+7       42,832            11,229
+8       44,130            11,621
+======= ================= ===============
+
+The areas include the eight banks. Every setting is far from the 24,000 cells
+that would bring the chip to about 206,000, and only eight lanes meet 3.0 input
+cycles per candidate (see Throughput), so LANES stays at 8. The chip then has
+about 8 x 45,500 + 32,500 = 396,500 placed cells before scan and the clock
+tree. Each level stays inside its sign-off size limit (1.5 times the planned
+ceiling of 48,000 cells a slice and 28,000 at the top).
 
 Throughput
 ----------
