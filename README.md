@@ -66,6 +66,13 @@ Open items:
 - One mutant survives: the ranker's handling of two insertions in consecutive
   cycles, which cannot occur because a candidate takes at least 16/LANES = 2
   cycles.
+- Memory BIST started while a pass runs leaves that pass's outcome
+  undefined, and the interface definition does not state it yet. The top
+  does not hold BIST back until the slices are idle.
+- CAPS reads its lane count from a constant in the top's register block,
+  which must follow any change of the slice's LANES default.
+- Slice chains 0 to 63 pass straight through the top in the RTL, and the
+  top's own chains 64 to 71 are tied off until the flow stitches them.
 - IR drop, clock trees, routing, gate-level simulation, scan shift, flat
   timing and the four-state simulation are not run yet.
 
