@@ -29,7 +29,7 @@ its typical-only view, so those figures are estimates.
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +1.3 ps placed, -7.1 ps with global-route parasitics; top -356.6 ps placed | runs "hsd_slice place 2", "hsd_top place 2" |
-| Hold at SS and FF | slack >= 0 | slice +5.6 ps at SS placed (ideal clock); FF after the clock tree not yet | run "hsd_slice place 2" |
+| Hold at SS and FF | slack >= 0 | slice +5.6 ps and top -83.3 ps at SS placed (ideal clocks); FF after the clock tree not yet | runs "hsd_slice place 2", "hsd_top place 2" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; early sign-off sdc, constrained and exceptions pass at both levels | CI |
 | SLVT share per level | at most 28% | 0% at both levels (no repair after the tree yet) | runs "hsd_slice place 2", "hsd_top place 2" |
 | Partition utilization | 53% | outline sized for 52.5% after 1.3 growth; 46.5% after placement | run "hsd_slice place 2" |
@@ -48,7 +48,7 @@ its typical-only view, so those figures are estimates.
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full
-size on the designed floorplan; the slice's clock tree, routing and GDS stages
+size on the designed floorplan. The slice's clock tree, routing and GDS stages
 are written and were started, and the top is placed only. Every check that
 needs a routed database is listed in `signoff/pending` with its reason.
 
