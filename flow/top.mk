@@ -12,16 +12,18 @@ TOP_SHARED := rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/stream_reg
 TOP_RTL ?= $(sort $(filter-out $(SLICE_RTL),$(wildcard rtl/*.sv)) $(filter $(TOP_SHARED),$(wildcard rtl/*.sv)))
 TOP_SDC := $(wildcard constraints/hsd_top/*.sdc)
 
-# Slice views: the slice flow's own once they exist, else provisional ones
-# from the planned outline (make SLICE_VIEWS=provisional or real)
-SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/views/hsd_slice_ss.lib),real,provisional)
+# Slice views: the slice flow's own once it has written them, else
+# provisional ones from the planned outline (make SLICE_VIEWS=provisional or
+# real). Until the slice flow writes a typical view, the provisional one
+# stands in for it.
+SLICE_REAL_VIEWS := $(addprefix $(SLICE)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+SLICE_VIEWS ?= $(if $(filter-out $(wildcard $(SLICE_REAL_VIEWS)),$(SLICE_REAL_VIEWS)),provisional,real)
 ifeq ($(SLICE_VIEWS),real)
-TOP_VIEWS := $(SLICE)/views
+TOP_VIEW_FILES := $(SLICE_REAL_VIEWS) $(firstword $(wildcard $(SLICE)/views/hsd_slice_tt.lib) $(TOP)/provisional/hsd_slice_tt.lib)
 else
-TOP_VIEWS := $(TOP)/provisional
+TOP_VIEW_FILES := $(addprefix $(TOP)/provisional/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
 endif
-TOP_VIEW_FILES := $(addprefix $(TOP_VIEWS)/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
-TOP_VIEW_DEPS := $(if $(filter provisional,$(SLICE_VIEWS)),$(TOP)/provisional/hsd_slice.lef)
+TOP_VIEW_DEPS := $(filter $(TOP)/provisional/%,$(TOP_VIEW_FILES))
 TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
 
 # Own unzipped kit Liberty, so that cleaning the slice cannot remove it
@@ -47,7 +49,7 @@ $(TOP)/views.hash: FORCE | $(TOP_VIEW_DEPS)
 $(TOP)/views/hsd_slice.lef: $(TOP)/views.hash
 	@mkdir -p $(@D)
 	cp $(TOP_VIEW_FILES) $(@D)/
-	@echo "views-top: $(SLICE_VIEWS) slice views from $(TOP_VIEWS)"
+	@echo "views-top: $(SLICE_VIEWS) slice views: $(TOP_VIEW_FILES)"
 
 # Stage stamps
 $(TOP)/synth.hash: $(TOP)/views/hsd_slice.lef FORCE

@@ -33,9 +33,13 @@ set row_height 0.270
 set core_margin 0.270
 set slice_keepout 1.08
 set channel_keepout 6.0
-set corridor_width 26.0
-set corridor_fill 0.8
+set corridor_min_width 26.0
+set corridor_fill 0.6
 set pin_clearance 1.0
+set foot_prefix u_base
+set spine_prefix u_spine
+set foot_margin 20.0
+set spine_free 1.08
 set min_band_height 25.0
 set min_routing_layer M2
 set max_routing_layer M7
@@ -56,7 +60,7 @@ set pad_size 16.0
 
 # Placement
 set place_density 0.55
-set max_displacement {30 80}
+set max_displacement {80 100}
 set congestion_iterations 10
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 
     # Give each net an M7 track at the fill the router can take, and at
     # least the planned width
-    set tracks [expr {max(round($corridor_width / $m7_pitch), int(ceil([dict size $nets] / $corridor_fill)))}]
+    set tracks [expr {max(round($corridor_min_width / $m7_pitch), int(ceil([dict size $nets] / $corridor_fill)))}]
     set span [expr {$tracks * $m7_pitch}]
 
     # Centre the corridor on the load and result pins

@@ -47,9 +47,8 @@ if {$band < $min_band_height} {
     error "floorplan: south band of $band um is under $min_band_height um"
 }
 
-# Make the die, the rows and the tracks
-# Keep one row clear at the bottom and top edges, so that the outer rails
-# stay inside the die and keep their vias
+# Make the die, the rows and the tracks. One row stays clear at the bottom
+# and top edges, so that the outer rails lie inside the die and keep their vias.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
@@ -73,6 +72,10 @@ foreach entry $slices {
     puts [format "floorplan: %-12s column %d row %d at (%.3f, %.3f) %s" [$inst getName] $column $row $x $y $orient]
 }
 
+# Spine edges
+set spine_bottom [expr {$band + $slice_height}]
+set spine_top [expr {$spine_bottom + $spine}]
+
 # Reserve the M7 corridors and block M7 over the rest of the south row.
 # The floorplan keeps each corridor on its slice for the later stages.
 source flow/top/corridors.tcl
@@ -89,6 +92,37 @@ foreach corridor $corridors {
     odb::dbStringProperty_create $inst corridor [list $low $high $bottom $top]
     puts [format "floorplan: %-12s M7 corridor x %.3f to %.3f um, %d tracks for %d nets" \
         $name $low $high [expr {round(($high - $low) / $m7_pitch)}] $nets]
+}
+
+# Fence each column's stages: its foot in the band under its corridor, its
+# spine stage in the spine across the column. Left free, the placer strings
+# both stages out between the band logic and the slice pins, and the buses
+# then crowd whichever corridor lies nearest. The legalizer keeps other
+# cells out of a fence, so the spine fences leave rows free at both edges.
+foreach corridor $corridors {
+    lassign $corridor name low high
+    regexp {(\d+)\D*$} $name -> column
+    set column_left [expr {$column * $column_pitch}]
+    set fences [list \
+        $foot_prefix [expr {max(0.0, round(($low - $foot_margin) / $x_step) * $x_step)}] $core_margin \
+            [expr {min($die_width, round(($high + $foot_margin) / $x_step) * $x_step)}] [expr {$band - $slice_keepout}] \
+        $spine_prefix $column_left [expr {$spine_bottom + $slice_keepout + $spine_free}] \
+            [expr {$column_left + $slice_width}] [expr {$spine_top - $slice_keepout - $spine_free}]]
+    foreach {prefix x1 y1 x2 y2} $fences {
+        set region [odb::dbRegion_create $block ${prefix}_$column]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::microns_to_dbu $value}]
+        set group [odb::dbGroup_create $region ${prefix}_$column]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string match "${prefix}_$column/*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        puts [format "floorplan: fence %s_%d, %d cells in x %.3f to %.3f um, y %.3f to %.3f um" \
+            $prefix $column $members $x1 $x2 $y1 $y2]
+    }
 }
 
 # Block M2 to M6 over every slice, short of its pin edge. The slice's
@@ -113,8 +147,6 @@ foreach entry $slices {
 
 # Block M2 to M6 in the channels between the columns, outside the spine, so
 # that every net between the band and the spine climbs on M7
-set spine_bottom [expr {$band + $slice_height}]
-set spine_top [expr {$spine_bottom + $spine}]
 for {set column 0} {$column < 3} {incr column} {
     set left [expr {$column * $column_pitch + $slice_width}]
     set right [expr {($column + 1) * $column_pitch}]

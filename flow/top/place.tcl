@@ -33,9 +33,15 @@ repair_design
 puts "place: repaired design"
 
 # Legalize. Repair buffers on a column bus can land over a slice, up to
-# half a slice height (in um) from the nearest row, so let them move that far.
+# half a slice height from the nearest row, and cells outside a fence may
+# start inside it, so let them move that far (um).
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
+
+# Drop the column fences once the cells are legal. check_placement stops on
+# a range error while regions are present, and later stages need none.
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 check_placement -verbose
 puts "place: placement legal"
 

@@ -6,8 +6,8 @@ file mkdir $out_dir
 # Planned outline on the placement grid (0.432 um is the least common
 # multiple of the 0.054 um site and the 0.048 um M5 pitch). These views only
 # stand in until the slice flow writes its own, and every figure is an estimate.
-set width 140.400
-set height 127.440
+set width 169.344
+set height 155.520
 set pin_layer M5
 set pin_depth 0.240
 set pin_width 0.024
@@ -67,7 +67,7 @@ puts "slice_views: $count signal pins on a $width x $height um outline"
 set span [expr {$width - 20.0}]
 set step [expr {floor($span / $count / $track_pitch) * $track_pitch}]
 set first [expr {$track_offset + $track_pitch * round(($width - $step * ($count - 1)) / 2.0 / $track_pitch)}]
-puts "slice_views: pin step $step um from x = $first um"
+puts [format "slice_views: pin step %.3f um from x = %.3f um" $step $first]
 
 # Write the abstract
 set lef [open $out_dir/hsd_slice.lef w]
