@@ -217,3 +217,16 @@ come from ``python3 model/gather_model.py``.
      - Low
      - The candidate step is one bin and one row, with no register.
      - model
+   * - 24
+     - The interface definition did not say what BIST does to a pass in
+       progress. With a pass on all eight slices gathering and two empty
+       passes queued, setting run let the members go on reading banks that
+       the march had taken over. The pass then sent 16 records of saturated
+       score built from March data, and its trailer counted them as a result.
+     - Medium
+     - Starting BIST aborts every pass that has not sent its trailer. The
+       merge drops its remaining records and drains its members' lists, and
+       the pass ends with one trailer whose count is the records already
+       sent, which are the first records of its full result. The interface
+       definition states the rule and its STATUS and trailer consequences.
+     - test=bist, case BIST started during a pass

@@ -334,6 +334,30 @@ run returns the banks to functional use. ``rst_n``, ``trst_n`` and Test-Logic-Re
 BIST. After ``rst_n`` a march starts only when run is written 0 and then 1
 again. Allow 3,000 cycles of ``clk`` for the march.
 
+Starting BIST aborts every pass that has started and has not yet sent its
+trailer, whether its members are still searching, its records are being sent
+or it waits in the queue. The members go on searching while the march holds
+the banks, so their lists are discarded. An aborted pass sends no further
+records and still ends with exactly one trailer, in pass order. The trailer
+carries the pass tag and member mask of the pass, and its count is the number
+of records sent for the pass before the abort (0 to 16). Those records are the
+first records of the full result of the pass, in order. When STATUS first
+shows BIST running, at most one record of an aborted pass is still to come,
+and it is already valid on ``m_axis_cand``. The output follows the stream
+rules throughout, and a valid beat is held until ``tready`` is 1.
+
+The trailer of an aborted pass follows once its members have ended their
+lists, which is never later than the pass would have ended without BIST, and
+it can fall during the march or after run is cleared. A member shows busy in
+STATUS until its list has been drained, which can be before the trailer is
+sent while ``tready`` is low, and the pass counts as queued until its trailer
+is sent. PASS_COUNT counts that trailer like any other. Once every aborted pass has ended, STATUS reads 0 in ready, busy
+and queued. A PASS_START that is written while BIST runs, or that is held
+behind a busy slice or a full queue when BIST starts, is answered with SLVERR
+and starts no pass. A pass can start again once run is cleared and
+BIST running has fallen, and it is not aborted, even while an aborted pass
+ahead of it is still ending.
+
 Latency and throughput
 ----------------------
 

@@ -398,6 +398,12 @@ cycles, which is inside the 3,000 cycles that the interface allows. The run is
 started and read through the TAP, and it must pass in simulation on the final
 netlist.
 
+A march that starts during a pass takes the banks from the gathering slices,
+so ``slice_merge`` marks every pass in its queue as aborted while BIST runs.
+An aborted pass drops the records it has not yet sent, drains its members'
+lists so that the slices go idle, and ends with its trailer as usual. This
+costs eight flip-flops in the merge and no change in the slice.
+
 Floorplan
 ---------
 

@@ -243,6 +243,7 @@ module hsd_top (
     .pass_mask  (pass_mask),
     .pass_tag   (pass_tag),
     .ready      (ready),
+    .bist_active(bist_active),
     .start      (slice_start),
     .busy       (busy),
     .queue_count(queue_count),

@@ -7,6 +7,7 @@ module slice_merge (
   input  logic [7:0]      pass_mask,
   input  logic [7:0]      pass_tag,
   input  logic [7:0]      ready,
+  input  logic            bist_active,
 
   output logic [7:0]      start,
   output logic [7:0]      busy,
@@ -33,6 +34,7 @@ module slice_merge (
 
   logic [DEPTH-1:0][7:0]   queue_members;
   logic [DEPTH-1:0][7:0]   queue_tags;
+  logic [DEPTH-1:0]        queue_aborted;
   logic [7:0]              members;
   logic                    pass_active;
   logic                    pass_end;
@@ -89,6 +91,25 @@ module slice_merge (
       end else if (pass_end && i < DEPTH - 1) begin
         queue_members[i] <= queue_members[i+1];
         queue_tags[i]    <= queue_tags[i+1];
+      end
+    end
+  end
+
+  // Abort every pass in the queue while BIST runs. Its members go on
+  // gathering from banks that the march has taken over, so their lists are
+  // drained and dropped, and only the trailer goes out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_aborted <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (pass_start && queue_count - {3'b000, pass_end} == 4'(i)) begin
+          queue_aborted[i] <= bist_active;
+        end else if (pass_end && i < DEPTH - 1) begin
+          queue_aborted[i] <= queue_aborted[i+1] | bist_active;
+        end else begin
+          queue_aborted[i] <= queue_aborted[i] | bist_active;
+        end
       end
     end
   end
@@ -217,7 +238,7 @@ module slice_merge (
   end
 
   // Send the first 16 records, then drop the rest
-  assign flush        = record_count[4];
+  assign flush        = record_count[4] | queue_aborted[0];
   assign out_valid    = stream_valid[ROOT] & (stream_end[ROOT] | ~flush);
   assign out_trailer  = stream_end[ROOT];
   assign out_tag      = queue_tags[0];

@@ -23,6 +23,10 @@ module hsd_cand_monitor
   logic [7:0]  ended_members [$];
   longint      pass_first_record = -1;
 
+  // Records of aborted passes accepted since the mark
+  bit          abort_mark = 0;
+  int          records_after_mark = 0;
+
   // Beats expected from a model case file
   logic [67:0] file_beats [512];
   bit          file_check = 0;
@@ -70,8 +74,8 @@ module hsd_cand_monitor
     end
     pass = expected_passes[0];
 
-    // Record
-    if (record_index < int'(pass.count)) begin
+    // Record, unless an aborted pass ends early
+    if (record_index < int'(pass.count) && !(pass.aborted && tlast === 1'b1)) begin
       expected = {pass.tag, pass.entries[record_index]};
       if (tlast !== 1'b0 || tdata !== expected) begin
         fail($sformatf("pass %0d record %0d: got %h (%0s) tlast %0d, expected %h (%0s)", pass.tag, record_index,
@@ -82,13 +86,16 @@ module hsd_cand_monitor
       end
       record_index++;
       records_seen++;
+      if (pass.aborted && abort_mark) begin
+        records_after_mark++;
+      end
       if (tlast !== 1'b1) begin
         return;
       end
     end
 
-    // Trailer
-    expected = {pass.tag, pass.members, 43'd0, pass.count};
+    // Trailer, which counts the records an aborted pass sent
+    expected = {pass.tag, pass.members, 43'd0, pass.aborted ? 5'(record_index) : pass.count};
     if (tlast !== 1'b1 || tdata !== expected) begin
       fail($sformatf("pass %0d trailer: got %h tlast %0d, expected %h", pass.tag, tdata, tlast, expected));
     end

@@ -100,6 +100,86 @@ module hsd_jtag_host
     clock(1'b0, 1'b0, bit_out);
   endtask
 
+  // Leave a shift for Pause, stay there, and come back through Exit2
+  task automatic pause_shift(int cycles);
+    logic bit_out;
+    clock(1'b0, 1'b0, bit_out);
+    repeat (cycles) begin
+      clock(1'b0, 1'b0, bit_out);
+    end
+    clock(1'b1, 1'b0, bit_out);
+  endtask
+
+  // Data scan split by a pause after the first bits, ending through Pause and Exit2 into Update
+  task automatic dr_scan_paused(input int length, input int first, input logic [127:0] data_in,
+                                output logic [127:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      clock(i == first - 1 || i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == first - 1) begin
+        pause_shift(3);
+        clock(1'b0, 1'b0, bit_out);
+      end
+    end
+    pause_shift(2);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Instruction scan with the same pauses
+  task automatic ir_scan_paused(input logic [3:0] code, input int first, output logic [3:0] captured);
+    logic bit_out;
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == first - 1 || i == 3, code[i], bit_out);
+      captured[i] = bit_out;
+      if (i == first - 1) begin
+        pause_shift(3);
+        clock(1'b0, 1'b0, bit_out);
+      end
+    end
+    pause_shift(2);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture and update with no shift: the register keeps what it captured
+  task automatic dr_capture_update();
+    logic bit_out;
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic ir_capture_update();
+    logic bit_out;
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Five TMS ones reach Test-Logic-Reset from any state, then go to Run-Test/Idle
+  task automatic tms_reset();
+    logic bit_out;
+    repeat (5) begin
+      clock(1'b1, 1'b0, bit_out);
+    end
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
   // Read IDCODE after an instruction scan
   task automatic check_idcode(string when);
     logic [3:0] captured;

@@ -49,6 +49,7 @@ package hsd_tb_pkg;
   } beat_t;
 
   typedef struct packed {
+    logic              aborted;
     logic [7:0]        tag;
     logic [7:0]        members;
     logic [4:0]        count;

@@ -190,7 +190,9 @@
     // Measure over a window in steady state
     wait_cycles(1200);
     clear_perf();
+    $display("FIGURE virus_window_start_ns %0.1f", $realtime);
     wait_cycles(window);
+    $display("FIGURE virus_window_end_ns %0.1f", $realtime);
     reg_read(REG_PERF_ACCESS, access);
     reg_read(REG_PERF_CYCLES, cycles);
     reg_read(REG_PERF_GATHER, gather);
@@ -328,6 +330,23 @@
       end
     end
 
+    // Pauses in both scans, and scans that update what they captured
+    u_jtag.ir_scan_paused(IR_BIST_CTRL, 2, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("paused instruction scan captured %b", captured));
+    end
+    u_jtag.dr_capture_update();
+    u_jtag.ir_capture_update();
+    u_jtag.dr_scan_paused(32, 13, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("paused IDCODE scan after an update of the captured instruction: %h", data_out[31:0]));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[25] !== 1'b1) begin
+      fail($sformatf("STATUS %h: done lost after an update of the captured run bit", status));
+    end
+    note("TAP pause and capture-update paths checked");
+
     // Return the banks to functional use
     u_jtag.ir_scan(IR_BIST_CTRL, captured);
     u_jtag.dr_scan(1, 128'h0, data_out);
@@ -365,6 +384,179 @@
     check_pass_count("after BIST");
 
     run_stopped_march();
+    run_bist_during_pass();
+  endtask
+
+  // Mark every pass not yet ended as one that BIST may abort
+  task automatic expect_abort();
+    foreach (expected_passes[i]) begin
+      expected_passes[i].aborted = 1'b1;
+    end
+  endtask
+
+  // Wait for the first STATUS with BIST running, then count the records that still follow
+  task automatic mark_bist_running(output bit record_pending);
+    wait_bist_running(1, "BIST started during a pass");
+    record_pending = m_axis_cand_tvalid === 1'b1 && m_axis_cand_tlast === 1'b0;
+    u_monitor.records_after_mark = 0;
+    u_monitor.abort_mark = 1;
+    bist_started();
+  endtask
+
+  task automatic check_records_after_mark(bit record_pending, string when);
+    u_monitor.abort_mark = 0;
+    if (u_monitor.records_after_mark > int'(record_pending)) begin
+      fail($sformatf("%0s: %0d records of aborted passes after STATUS showed BIST running, %0d was valid then", when,
+                     u_monitor.records_after_mark, record_pending));
+    end
+  endtask
+
+  // Check STATUS with aborted passes still to end. Members of a pass that waits behind another stay
+  // busy, and the members of the pass at the output may already have handed over their lists.
+  task automatic check_status_aborted(logic [7:0] ready, logic [7:0] waiting, logic [7:0] members, int queued,
+                                      bit running, string when);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[7:0] !== ready || (status[15:8] & waiting) !== waiting || (status[15:8] & ~members) !== 8'h00 ||
+        status[19:16] !== 4'(queued) || status[24] !== running) begin
+      fail($sformatf("%0s: STATUS %h, expected ready %h, busy %h or up to %h, %0d queued, BIST running %0d", when,
+                     status, ready, waiting, members, queued, running));
+    end
+  endtask
+
+  // BIST started while passes are sent, queued, held and searching
+  task automatic run_bist_during_pass();
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    logic [31:0] status;
+    bit pending;
+    int records_before;
+    int trailers_before;
+
+    // Tiles for six slices, thresholds that fill every list
+    set_noise(0, 65536);
+    program_geometry(8, 16, 10);
+    program_noise_stages(32768, 18919, 6000, 0);
+    for (int s = 0; s < 6; s++) begin
+      queue_tile(s, 16 * (100 + s) + 8, 8'h70 + 8'(s));
+    end
+    wait_plane_idle();
+
+    // Stop the output after a few records of the first pass
+    u_monitor.ready_hold = 1;
+    records_before = records_seen;
+    start_pass(8'h03);
+    start_pass(8'h0C);
+    start_pass(8'h30);
+    wait_cycles(800);
+    u_monitor.ready_hold = 0;
+    while (records_seen < records_before + 5) begin
+      @(posedge clk);
+    end
+    u_monitor.ready_hold = 1;
+    wait_cycles(4);
+    note($sformatf("first pass stopped after %0d records", records_seen - records_before));
+
+    // A PASS_START held behind busy slice 0 is refused when BIST starts
+    fork
+      start_pass(8'h01, RESP_SLVERR);
+    join_none
+    wait_cycles(100);
+    if (!u_axil.write_active) begin
+      fail("PASS_START on busy slice 0 was not held");
+    end
+
+    // Start BIST with one pass sending, two queued and the output stopped
+    expect_abort();
+    trailers_before = trailers_seen;
+    u_jtag.ir_scan(IR_BIST_CTRL, captured);
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    mark_bist_running(pending);
+    while (u_axil.write_active) begin
+      @(posedge clk);
+    end
+    wait_cycles(200);
+    check_status_aborted(8'h00, 8'h3C, 8'h3F, 3, 1, "aborted passes behind a stopped output");
+    reg_expect(REG_PASS_COUNT, 32'(trailers_before), "PASS_COUNT before the aborted trailers");
+
+    // Clear run, then start a pass that is not aborted while the aborted ones still wait
+    bist_running = 0;
+    u_jtag.dr_scan(1, 128'h0, data_out);
+    wait_bist_running(0, "run cleared with aborted passes waiting");
+    load_tile(6, 16 * 106 + 8, 8'h76);
+    start_pass(8'h40);
+    check_status_aborted(8'h40, 8'h7C, 8'h7F, 4, 0, "new pass behind aborted passes");
+
+    // Let the stream go under back-pressure
+    u_monitor.ready_percent = 50;
+    u_monitor.ready_hold = 0;
+    wait_passes();
+    u_monitor.ready_percent = 100;
+    check_records_after_mark(pending, "output stopped at BIST start");
+    check_status(8'h40, 8'h00, 0, "after aborted passes");
+    check_pass_count("after aborted passes");
+    note("passes aborted while sending and queued checked");
+
+    // Start BIST while the members of two passes search
+    for (int s = 0; s < 4; s++) begin
+      queue_tile(s, 16 * (110 + s) + 8, 8'h78 + 8'(s));
+    end
+    wait_plane_idle();
+    trailers_before = trailers_seen;
+    start_pass(8'h0F);
+    wait_cycles(150);
+    start_pass(8'h40);
+    expect_abort();
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    mark_bist_running(pending);
+    wait_passes();
+    check_records_after_mark(pending, "members searching at BIST start");
+
+    // Both trailers fall during the march, and STATUS is idle behind them
+    reg_read(REG_STATUS, status);
+    if (status[24] !== 1'b1 || status[25] !== 1'b0 || status[19:0] !== 20'd0) begin
+      fail($sformatf("STATUS %h after the aborted passes ended, expected only BIST running", status));
+    end
+    if (trailers_seen != trailers_before + 2) begin
+      fail($sformatf("%0d trailers for two aborted passes", trailers_seen - trailers_before));
+    end
+    check_pass_count("aborted during the search");
+    start_pass(8'h40, RESP_SLVERR);
+
+    // March to the end, then search again
+    wait_bist_done();
+    bist_running = 0;
+    u_jtag.dr_scan(1, 128'h0, data_out);
+    wait_bist_running(0, "run cleared after the march");
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < TILE_POWERS; p++) begin
+        bank_power[s][p] = '0;
+        power_known[s][p] = 1;
+      end
+    end
+    u_plane.push_header(2, 16 * 120 + 8, 8'h7A, 1'b1);
+    queue_tile(3, 16 * 121 + 8, 8'h7B);
+    wait_plane_idle();
+    clear_perf();
+    start_pass(8'h0C);
+    wait_passes();
+    check_perf("after aborted passes");
+    check_status(8'h0C, 8'h00, 0, "BIST during a pass end");
+    check_pass_count("BIST during a pass end");
+    note("passes aborted while searching checked");
+  endtask
+
+  // Poll STATUS until BIST done
+  task automatic wait_bist_done();
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (!status[25] && waited < 2000);
+    if (!status[25]) begin
+      fail("BIST never finished");
+    end
   endtask
 
   // March stopped in up(r0, w1), then a search of the words it left
@@ -978,6 +1170,104 @@
     check_perf("after rst_n in a pass");
     check_status(8'hFF, 8'h00, 0, "resets end");
     check_pass_count("resets end");
+
+    run_bist_resets();
+  endtask
+
+  // Poll STATUS until BIST running reads as wanted
+  task automatic wait_bist_running(bit running, string when);
+    logic [31:0] status;
+    int waited = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      waited++;
+    end while (status[24] !== running && waited < 100);
+    if (status[24] !== running) begin
+      fail($sformatf("%0s: STATUS %h, BIST running should be %0d", when, status, running));
+    end
+  endtask
+
+  // Mark every slice empty with unknown banks, as a march start leaves them
+  task automatic bist_started();
+    bist_running = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_ready[s] = 0;
+      forget_banks(s);
+    end
+  endtask
+
+  // Load one random tile and search it, with the counters checked
+  task automatic search_after_bist(int slice, int tag, string when);
+    queue_random_tile(slice, 16 * (90 + slice) + 8, tag, plane_seed + 3 * tag, TILE_POWERS);
+    wait_plane_idle();
+    reg_write(REG_GEOMETRY, 32'h0000_0A10);
+    for (int h = 1; h <= 16; h++) begin
+      reg_write(REG_SEG_BASE + 12'(4 * (h - 1)), 32'(400 * (h - 1)));
+      reg_write(REG_SEG_PITCH + 12'(4 * (h - 1)), 32'(h + 15));
+    end
+    program_noise_stages(32768, 18919, 6000, 15);
+    clear_perf();
+    start_pass(8'(1 << slice));
+    wait_passes();
+    check_perf(when);
+    check_pass_count(when);
+  endtask
+
+  // rst_n and Test-Logic-Reset end a march
+  task automatic run_bist_resets();
+    logic [3:0] captured;
+    logic [127:0] data_out;
+    logic [31:0] status;
+
+    // rst_n in mid-march, with run still set in the TAP
+    u_jtag.ir_scan(IR_BIST_CTRL, captured);
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    wait_bist_running(1, "march before rst_n");
+    bist_started();
+    wait_cycles(500);
+    pulse_core_reset();
+    bist_running = 0;
+    wait_cycles(10);
+    check_status(8'h00, 8'h00, 0, "rst_n in a march");
+    reg_read(REG_STATUS, status);
+    if (status[25] !== 1'b0) begin
+      fail($sformatf("STATUS %h: BIST done after rst_n ended the march", status));
+    end
+    note("rst_n ended the march");
+
+    // The banks serve a search while run stays set
+    search_after_bist(1, 8'hD1, "after rst_n in a march");
+    wait_bist_running(0, "run still set after rst_n");
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    if (data_out[0] !== 1'b1) begin
+      fail("BIST_CTRL lost run at rst_n");
+    end
+    wait_cycles(300);
+    wait_bist_running(0, "run written 1 again without a 0");
+
+    // Run written 0 then 1 starts a march again
+    u_jtag.dr_scan(1, 128'h0, data_out);
+    wait_cycles(100);
+    u_jtag.dr_scan(1, 128'h1, data_out);
+    wait_bist_running(1, "run written 0 then 1 after rst_n");
+    bist_started();
+    wait_cycles(400);
+
+    // Five TMS ones end it like trst_n and select IDCODE
+    bist_running = 0;
+    u_jtag.tms_reset();
+    wait_bist_running(0, "Test-Logic-Reset in a march");
+    u_jtag.dr_scan(32, '0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE after Test-Logic-Reset by TMS: %h", data_out[31:0]));
+    end
+    u_jtag.ir_scan(IR_BIST_CTRL, captured);
+    u_jtag.dr_scan(1, 128'h0, data_out);
+    if (data_out[0] !== 1'b0) begin
+      fail("BIST_CTRL keeps run after Test-Logic-Reset by TMS");
+    end
+    search_after_bist(6, 8'hD6, "after Test-Logic-Reset in a march");
+    note("rst_n and Test-Logic-Reset in a march checked");
   endtask
 
   // Back-pressure, held writes, a full pass queue and refused writes
