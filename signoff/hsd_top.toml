@@ -74,8 +74,76 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# JTAG inputs are asynchronous to the core clock
+# Scan stitched by the flow, compared and simulated with the chains idle
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0, "scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow stitches the scan chains after synthesis; in functional use scan_enable and test_mode are 0 and the chain inputs carry nothing"
+
+# Power virus (the locked workload) over its steady-state window
+[power]
+from_ns = "virus_window_start_ns"
+to_ns = "virus_window_end_ns"
+
+# Code that no input of the top reaches
+[[coverage.exclude]]
+module = "addr_gen"
+text = ["if (!beat_count[9]) begin"]
+reason = "the plane input ends every tile at its 512th data beat, so a slice never receives a later beat of the same tile"
+
+[[coverage.exclude]]
+module = "bank_ram"
+text = ["end else if (mismatch) begin"]
+reason = "a March C- compare fails only on a faulty bank, and the bank model has no fault"
+
+# BIST run request, tck to clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["tck"]
-reason = "the TAP's BIST run bit and the BIST status cross between tck and clk through two-flop synchronizers"
+from = ["bist_run*"]
+reason = "the TAP's run bit changes on the falling edge of tck and enters the clk domain only through the two-flop synchronizer u_mbist.u_run_sync"
+
+# BIST done, clk to tck
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_done*"]
+reason = "done enters the tck domain only through the two-flop synchronizer u_jtag_tap.u_done_sync"
+
+# BIST fail flags, clk to tck
+[[crossing]]
+scheme = "qualified"
+from = ["bist_result*"]
+reason = "mbist loads the 64 fail flags in the clk cycle before done rises and changes them only when a later march ends, and the TAP captures them only while the synchronized done is 1"
+
+# Resets, one synchronizer per domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released to the clk domain through u_reset_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["axil_rst_n"]
+modes = ["func", "bist"]
+reason = "axil_rst_n asserts asynchronously and is released to the axil_clk domain through u_reset_axil"
+
+# Scan shift bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the reset synchronizers pass the pin straight to the core, so that the tester controls reset during shift and capture"
+
+# TAP reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 reset: trst_n clears the TAP flip-flops directly, its release is timed against tck, and it reaches clk only through the run synchronizer"
+
+# Chain inputs outside shift mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "bist"]
+reason = "with scan_enable held at 0 the scan multiplexers ignore the chain inputs, which are timed in shift mode"
