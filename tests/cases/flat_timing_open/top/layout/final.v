@@ -1,0 +1,25 @@
+// Top with a register that its constraints and parasitics leave out
+module tiny_top (clk, data_in, data_out, spare_in, unused_in);
+ input clk;
+ input data_in;
+ output data_out;
+ input spare_in;
+ input unused_in;
+
+ wire clk_leaf;
+ wire data_buf;
+ wire first_q;
+ wire link;
+ wire last_d;
+ wire last_q;
+ wire spare_q;
+
+ BUFx2_ASAP7_75t_R clkbuf_0 (.A(clk), .Y(clk_leaf));
+ BUFx2_ASAP7_75t_R input1 (.A(data_in), .Y(data_buf));
+ DFFHQNx1_ASAP7_75t_L first_q_reg (.CLK(clk_leaf), .D(data_buf), .QN(first_q));
+ tiny_block u_block_0 (.clk(clk_leaf), .din(first_q), .dout(link));
+ tiny_block u_block_1 (.clk(clk_leaf), .din(link), .dout(last_d));
+ DFFHQNx1_ASAP7_75t_L last_q_reg (.CLK(clk_leaf), .D(last_d), .QN(last_q));
+ DFFHQNx1_ASAP7_75t_L spare_reg (.CLK(clk_leaf), .D(spare_in), .QN(spare_q));
+ BUFx2_ASAP7_75t_R output1 (.A(last_q), .Y(data_out));
+endmodule
