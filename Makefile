@@ -58,10 +58,10 @@ SCAN_INPUTS := $(SLICE)/place.odb flow/slice/scan.tcl $(SLICE_SDC) $(FLOW_COMMON
 CTS_INPUTS := $(SLICE)/scan.odb flow/slice/cts.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
 GLOBAL_ROUTE_INPUTS := $(SLICE)/cts.odb flow/slice/global_route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
 ROUTE_INPUTS := $(SLICE)/global_route.odb flow/slice/route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
-GDS_INPUTS := $(SLICE)/final.def $(KIT_DIR)/KLayout/asap7.lyt
+GDS_INPUTS := $(SLICE)/final.def flow/slice/gds.py $(KIT_DIR)/KLayout/asap7.lyt
 ABSTRACT_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/abstract.tcl flow/slice/timing_model.tcl \
   $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
-ECO_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/eco.tcl flow/slice/eco_list.tcl $(SLICE_SDC) \
+ECO_INPUTS := $(SLICE)/route.odb $(SLICE)/route.spef flow/slice/eco.tcl flow/slice/eco_list.tcl $(SLICE_SDC) \
   $(FLOW_COMMON) $(BACK_END)
 
 $(SLICE)/synth.hash: FORCE
@@ -125,27 +125,31 @@ $(SLICE)/global_route.odb: $(SLICE)/global_route.hash | $(KIT_LIBS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/global_route.log flow/slice/global_route.tcl > /dev/null
 	@cat $(SLICE)/reports/global_route_summary.txt
 
-$(SLICE)/final.odb: $(SLICE)/route.hash | $(KIT_LIBS)
+$(SLICE)/route.odb: $(SLICE)/route.hash | $(KIT_LIBS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/route.log flow/slice/route.tcl > /dev/null
 	@cat $(SLICE)/reports/route_summary.txt
 
+$(SLICE)/route.def $(SLICE)/route.v $(SLICE)/route.spef: $(SLICE)/route.odb
+
+# Timing ECO on the routed slice, which gives the hand-off database even when it has
+# nothing to fix
+$(SLICE)/final.odb: $(SLICE)/eco.hash | $(KIT_LIBS)
+	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/slice/eco.tcl > /dev/null
+	@cat $(SLICE)/reports/eco_summary.txt
+
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 
-# GDS, streamed from the DEF. The technology file names its LEFs relative to the DEF's
-# folder, so it is written there; from anywhere else the GDS loses its vias.
-$(SLICE)/final.gds: $(SLICE)/gds.hash
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
-	  --output $(SLICE)/klayout.lyt --reference-dir $(SLICE) \
-	  --lef-files $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	  $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	  $(KIT_DIR)/lef/fakeram_256x64.lef
-	GDS_ALLOW_EMPTY=fakeram_256x64 $(TIMED) klayout -zz -rd design_name=hsd_slice -rd in_def=$(SLICE)/final.def \
-	  -rd in_files="$(addprefix $(KIT_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds R_220121a.gds SL_220121a.gds)" \
-	  -rd tech_file=$(SLICE)/klayout.lyt -rd layer_map= -rd seal_file= -rd out_file=$@ \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1
-	@grep "ERROR\|WARNING\|All LEF cells\|No orphan" $(LOGS)/gds.log
+# GDS, streamed from the DEF with the kit's cells as instances and the bank as a black box
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# Hand-off views from the routed slice, one corner a session
+$(SLICE)/final.gds: $(SLICE)/gds.hash
+	$(TIMED) $(PYTHON_EXE) flow/slice/gds.py hsd_slice $(SLICE)/final.def $@ $(KIT_DIR)/KLayout/asap7.lyt \
+	  "$(GDS_LEFS)" "$(GDS_CELLS)" fakeram_256x64 > $(LOGS)/gds.log 2>&1
+	@grep "^gds:" $(LOGS)/gds.log
+
+# Hand-off views from the final slice, one corner a session
 $(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
 	$(TIMED) $(OPENROAD) -log $(LOGS)/abstract_lef.log flow/slice/abstract.tcl
 	CORNER=SS $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ss.log flow/slice/timing_model.tcl
@@ -154,10 +158,18 @@ $(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
 
 $(SLICE)/views/hsd_slice_ss.lib $(SLICE)/views/hsd_slice_tt.lib $(SLICE)/views/hsd_slice_ff.lib: $(SLICE)/views/hsd_slice.lef
 
-# Timing ECO on the routed slice
-$(SLICE)/eco.odb: $(SLICE)/eco.hash | $(KIT_LIBS)
-	$(TIMED) $(OPENROAD) -log $(LOGS)/eco.log flow/slice/eco.tcl > /dev/null
-	@cat $(SLICE)/reports/eco_summary.txt
+# Routed picture from the GDS
+runs/hsd_slice_route.png: $(SLICE)/final.gds flow/slice/route_image.py
+	$(PYTHON_EXE) flow/slice/route_image.py $< $@ 480
+
+# IR drop picture from the last whole sign-off run, VDD at the typical corner's 0.7 V
+runs/hsd_slice_ir.png: build/signoff/hsd_slice/ir/VDD.voltage.csv flow/common/ir_image.py
+	$(PYTHON_EXE) flow/common/ir_image.py $< 0.7 $@ 360
+
+# Supply feed points where the top's via stacks land on the slice's M6 pins
+power-sources: $(SLICE)/views/hsd_slice.lef | $(KIT_LIBS)
+	$(OPENROAD) -log $(LOGS)/power_sources.log flow/slice/power_sources.tcl > /dev/null
+	@grep "^power_sources:" $(LOGS)/power_sources.log
 
 $(SLICE)/place.png: $(SLICE)/place.odb flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py $(SLICE)/reports/place_boxes.txt $@ 600
@@ -170,11 +182,13 @@ place: $(SLICE)/place.odb $(SLICE)/place.png
 scan: $(SLICE)/scan.odb
 cts: $(SLICE)/cts.odb
 global-route: $(SLICE)/global_route.odb
-route: $(SLICE)/final.odb
+route: $(SLICE)/route.odb
 gds: $(SLICE)/final.gds
+route-image: runs/hsd_slice_route.png
+ir-image: runs/hsd_slice_ir.png
 views: $(SLICE)/views/hsd_slice.lef
 abstract: views
-eco: $(SLICE)/eco.odb
+eco: $(SLICE)/final.odb
 
 # Own checks on the built slice
 check-slice: $(SLICE)/place.odb
@@ -210,8 +224,9 @@ early-slice: $(SLICE)/place.odb
 clean-slice:
 	rm -rf $(SLICE)
 
-.PHONY: FORCE kit synth floorplan pdn global-place place scan cts global-route route gds views abstract eco \
-  check-slice ci-slice check-scripts early-slice clean-slice
+.PHONY: FORCE kit synth floorplan pdn global-place place scan cts global-route route eco gds views abstract \
+  route-image ir-image power-sources check-slice ci-slice check-scripts early-slice clean-slice
 
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/signoff.mk

@@ -25,10 +25,15 @@ set bank_clock_gate ICGx5_ASAP7_75t_L
 # top adds inside the slice. At 15 ps it cost 3,800 buffers, most of them on scan paths.
 set setup_margin 5
 set hold_margin 10
+set hold_buffer BUFx2_ASAP7_75t_R
 set repair_vts {L R SL}
 
 # Routing
-set routing_adjustment 0.25
+# Tracks held back from global routing on each layer. The stock 25% everywhere left M2 and
+# M3 near 100% in the bank channels and under the banks while M4 to M6 stayed below 20%.
+# Holding back more of M2 and M3 lifts those wires, which eases pin access in detailed routing.
+set routing_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
 set overflow_limit 0
 set setup_limit_ps -30
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

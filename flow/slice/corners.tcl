@@ -39,3 +39,21 @@ proc free_mode_selects {selects} {
   unset_case_analysis [get_ports $selects]
   set_false_path -from [get_ports $selects]
 }
+
+# Write the clock tree's insertion delay and spread at the flops, at each corner, in ps
+proc report_tree {stage channel} {
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
+    }
+  }
+  dict for {corner values} $times {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    foreach line [list [format "%s_insertion_ps %.1f" $corner $mean] [format "%s_flop_spread_ps %.1f" $corner $spread]] {
+      puts $channel $line
+      puts "$stage: $line"
+    }
+  }
+}

@@ -119,6 +119,7 @@ report_clock_latency -digits 1
 set summary [open $report_dir/cts_summary.txt w]
 puts $summary "# before repair"
 report_corners cts $summary
+report_tree cts $summary
 
 # Repair slew and capacitance
 repair_design
@@ -146,6 +147,7 @@ puts "cts: wrote $build_dir/cts.odb"
 estimate_parasitics -placement
 puts $summary "# after repair"
 report_corners cts $summary
+report_tree cts $summary
 set cells 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} { incr cells }
@@ -157,6 +159,7 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
   -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.txt
 report_checks -path_delay max -scenes ss -group_path_count 100 -format end -digits 1 >> $report_dir/cts_setup.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 1 > $report_dir/cts_hold.txt
-report_clock_skew -setup -digits 1 >> $report_dir/cts_skew.txt
-report_clock_skew -hold -digits 1 >> $report_dir/cts_skew.txt
-report_clock_latency -digits 1 >> $report_dir/cts_skew.txt
+report_clock_skew -setup -scenes ss -digits 1 >> $report_dir/cts_skew.txt
+report_clock_skew -hold -scenes ff -digits 1 >> $report_dir/cts_skew.txt
+report_clock_latency -scenes ss -digits 1 >> $report_dir/cts_skew.txt
+report_clock_latency -scenes ff -digits 1 >> $report_dir/cts_skew.txt

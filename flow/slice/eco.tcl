@@ -6,12 +6,18 @@ source flow/slice/back_end.tcl
 source flow/slice/corners.tcl
 source flow/slice/eco_list.tcl
 set_thread_count $thread_count
-read_db $build_dir/final.odb
+read_db $build_dir/route.odb
 read_corners $repair_vts
 set ::clock_tree_built 1
 read_sdc constraints/hsd_slice/func.sdc
 free_mode_selects $mode_selects
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+
+# Time bist_en again
+# Shift mode holds scan_enable and test_mode but leaves bist_en free, so sign-off times its
+# paths there. The false path from every select in the earlier stages kept them from hold repair.
+unset_path_exceptions -from [get_ports bist_en]
+
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 set summary [open $report_dir/eco_summary.txt w]
@@ -21,7 +27,7 @@ report_corners eco $summary
 # Set layers and the track reserve
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+dict for {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # Note every cell and where it stands
@@ -48,8 +54,14 @@ if {"setup" in $eco_repairs} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   puts "eco: repaired setup"
 }
+
+# Hold buffers keep 16 ps of setup slack, the setup margin and 11 ps more. Port paths count
+# from the register nearest the mean clock arrival, and sign-off, with one corner a session,
+# picks another one than this session does. At SS its register was clocked 10.7 ps later, so
+# an input path that read 11.1 ps here had 0.4 ps at sign-off.
+set hold_setup_margin [expr {$setup_margin + 11}]
 if {"hold" in $eco_repairs} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   puts "eco: repaired hold"
 }
 
@@ -84,9 +96,27 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 
 # Route the changes
+# The router can stop with pins that have no access point (DRT-1231) on nets that kept their
+# wires. Those nets lose their wires too, and the router runs again.
+# With nothing changed, the routed wires stand as they are and the router does not run.
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-set violations [detailed_route_num_drvs]
+set violations 0
+for {set attempt 1} {[dict size $nets]} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set routing [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$routing\n$message"]
+  if {![llength $pins] || $attempt == 3} { error "eco: detailed routing failed: $message" }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: unrouted [$net getName], since $pin had no access point"
+  }
+}
+if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
 puts "eco: $violations violations left by the router"
 
 # Fill the rows again
@@ -95,16 +125,16 @@ global_connect
 check_placement -verbose
 
 # Write the layout before extraction
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/eco.v
-puts "eco: wrote $build_dir/eco.odb, eco.def and eco.v"
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/final.v
+puts "eco: wrote $build_dir/final.odb, final.def and final.v"
 
 # Extract and report
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/eco.spef
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/eco.spef }
+write_spef $build_dir/final.spef
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
 puts $summary "# after"
 puts $summary "cells_changed [llength $changed]"
 puts $summary "nets_rerouted [dict size $nets]"

@@ -17,7 +17,7 @@ free_mode_selects $mode_selects
 # Set wire models, layers and the track reserve
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+dict for {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # Route
@@ -51,6 +51,36 @@ detailed_placement
 utl::teeStringBegin
 global_route -end_incremental -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
 append routing [utl::teeStringEnd]
+
+# Buffer the hold endpoints that repair leaves
+# A few port registers come out of repair short of the margin, or fall short once their
+# buffers are legalized (RSZ-0064). Each gets one delay buffer in front of its pin per
+# round, while its setup slack allows.
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -global_routing
+  set names {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100] {
+    lappend names [get_full_name [$path_end pin]]
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    set pin [sta::find_pin $name]
+    if {[get_property $pin slack_max] > 100.0} { lappend pins $pin }
+  }
+  if {![llength $pins]} break
+  global_route -start_incremental
+  foreach pin $pins {
+    insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name hold_endpoint$added \
+      -net_name hold_endpoint_net$added
+    incr added
+  }
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -verbose -congestion_report_file $report_dir/global_route_congestion.rpt
+  append routing [utl::teeStringEnd]
+}
+puts "global_route: $added delay buffers on endpoints that repair left"
 check_placement -verbose
 global_connect
 

@@ -117,9 +117,10 @@ puts "scan: wrote the chain order to $build_dir/scan_chains.txt"
 # Build the scan enable tree along the chains
 # Repair alone strings the 6,853 SE loads on one chain of buffers some 1.7 ns long, so each
 # chain gets its own buffer, which drives one buffer for each run of neighbouring flops.
+# A net must not share its buffer's name, or the SPEF reader takes its nodes for pins.
 proc add_buffer {master name input_net loads} {
   set block [ord::get_db_block]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set x 0.0
   set y 0.0

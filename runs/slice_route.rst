@@ -1,0 +1,247 @@
+Slice scan, clock tree and routing
+==================================
+
+The placed slice (``hsd_slice``, run 2 of the placement record) was taken
+through scan, clock tree, global and detailed routing, a timing ECO, GDS and
+the hand-off views with ``make scan cts global-route route eco gds views`` at
+6 threads, and then through the whole sign-off with ``signoff run
+signoff/hsd_slice.toml``. The figures in the tables name the stage and run
+they come from. Flow figures are from one OpenROAD session with the SS and FF
+corners loaded. Sign-off figures are its own, with parasitics extracted
+afresh and one corner a session. The banks have a typical view only, so
+every slack through a bank is an estimate.
+
+.. image:: hsd_slice_route.png
+
+The picture shows the signal wires of the final slice: M3 green, M4 yellow,
+M5 red and M6 violet. The four bank columns stand against the north (spine)
+edge, where the M6 wiring crosses them.
+
+Scan and clock tree
+-------------------
+
+Scan swaps the 6,853 flip-flops for SDFHx1 and cuts them into eight chains
+of 856 or 857 flip-flops, each a serpentine through its own strip of the
+slice, with 1,330 to 1,568 um of wire between neighbours. Every chain gets
+its own scan enable buffer, which drives one buffer for each run of
+neighbouring flip-flops.
+
+The tree is built of BUFx12 with clock wires estimated on M5, six buffers
+deep from the port to every flip-flop (735 buffers, 628 of them leaves). The
+eight bank clock gates are taken off the clock before the tree is built and
+hung on the register tree afterwards, each on the net whose arrival is
+nearest the mean flip-flop arrival. Every bank clock lands within 5.3 ps of
+that mean at SS.
+
+============================ ========= =========
+Clock tree (cts stage)       SS        FF
+============================ ========= =========
+Mean insertion delay         335.8 ps  190.3 ps
+Spread over the flip-flops   49.4 ps   38.3 ps
+Setup WNS before repair      -56.7 ps  +144.8 ps
+Hold WNS before repair       -73.5 ps  -56.6 ps
+Setup WNS after repair       +5.2 ps   +172.2 ps
+Hold WNS after repair        +17.2 ps  +8.7 ps
+============================ ========= =========
+
+Hold repair added 2,020 buffers. Sign-off measures 301.5 ps of insertion
+delay at SS on the final slice, 50.2 ps of skew, 30.7 ps of skew at the port
+registers and 17.5 ps of clock slew at TT.
+
+Global routing
+--------------
+
+Global routing passed on its first run, with the kit's track reserve of 25% on
+every layer, but M2 and M3 carried most of the wiring while M4 to M6 stayed
+below a sixth of their tracks. Detailed routing resolves pin access on M2 and
+M3, so crowding there costs router time. A map of the route guides in 5.7 um
+bins put M2 at 110% of its tracks in the busiest bin, in the pin channel
+between the west bank column and the middle pair and under the south end of
+the banks, where M4 to M6 had half their tracks free. Run 2 holds back 60% of
+M2, 45% of M3, 20% of M4 and 15% of M5 and M6, so that the global router lifts
+those wires. Run 1 was not taken to detailed routing, so the effect on its run
+time was not measured.
+
+============================== ================= =================
+Figure (global_route stage)    Run 1             Run 2
+============================== ================= =================
+Reserve M2 / M3 / M4 / M5 / M6 25% on each       60 / 45 / 20 / 15 / 15%
+Overflow                       0                 0
+M2 usage                       29.3%             37.8%
+M3 usage                       30.0%             36.1%
+M4 usage                       13.1%             20.1%
+M5 usage                       10.7%             15.4%
+M6 usage                       15.9%             16.9%
+Busiest M2 bin of the guides   110%              81%
+Wire length                    428,336 um        427,996 um
+Setup WNS at SS                +5.4 ps           +9.3 ps
+Hold WNS at SS / FF            +20.5 / +10.0 ps  +20.9 / +10.0 ps
+============================== ================= =================
+
+The usage is that of the tracks left after the reserve. The lifted wires
+are also faster, because M4 to M6 have lower resistance, and setup gained
+4 ps. Run 2 went on to detailed routing.
+
+Detailed routing
+----------------
+
+Detailed routing of run 2 finished clean after five passes, in 81 minutes
+with a peak of 16.6 GB:
+
+================ ============ ==============
+Pass             Time         Violations
+================ ============ ==============
+Pin access       6 min
+0                21 min       13,055
+1                29 min       1,478
+2                14 min       996
+3                6 min        21
+4                1 min        0
+================ ============ ==============
+
+The routed slice has 330,752 um of signal wire and 531,459 vias, none of it
+above M6. The kit states no antenna rule, so ``check_antennas`` finds
+nothing, and there is nothing to repair. The rows are filled with the
+FILLER cells of all three thresholds.
+
+ECO
+---
+
+The first sign-off run on the routed slice failed two items of ``slack``:
+hold in shift mode from ``bist_en`` to ``_1833_/D``, by 8.3 ps at FF and
+1.0 ps at TT. Shift mode holds ``scan_enable`` and ``test_mode`` but leaves
+``bist_en`` free. The flow sets a false path from every test and BIST select
+while it repairs, so these paths were never repaired. The ECO stage times
+``bist_en`` again and repairs hold on the routed database with the usual
+10 ps margin, then routes only the changed nets.
+
+The first ECO added 124 cells and took setup at sign-off from +28.4 ps to
++0.4 ps, because one of its hold buffers went on the ``res_ready`` input
+path. Port paths count from the register nearest the mean clock arrival,
+and sign-off, timing one corner a session, chose a register clocked 10.7 ps
+later at SS than the flow's two-corner session did, so the flow read that
+path 10.7 ps better. The second ECO keeps 16 ps of setup slack on every
+path that gets a hold buffer.
+
+=============================== ============ ============ ============
+Figure                          Routed       ECO 1        ECO 2
+=============================== ============ ============ ============
+Cells added                     none         124          124
+Nets routed again               none         248          248
+Router violations               0            0            0
+Flow setup WNS at SS            +26.1 ps     +11.1 ps     +27.8 ps
+Flow hold WNS at FF             -1.4 ps      +9.1 ps      +9.1 ps
+Sign-off setup, worst mode      +28.4 ps     +0.4 ps      +29.4 ps
+Sign-off hold, worst mode       -8.3 ps      +9.1 ps      +9.1 ps
+=============================== ============ ============ ============
+
+Each ECO took 37 to 48 minutes, 27 to 32 of them in detailed routing,
+because the router's first two passes cover the whole slice however few nets
+changed.
+The flow's hold miss on the routed slice (-1.4 ps at FF, on a ``load_data``
+input) was not seen by sign-off, whose worst functional hold there was
++3.4 ps.
+
+Sign-off
+--------
+
+The last whole run (``signoff run signoff/hsd_slice.toml``, on ECO 2) met
+setup and hold in every mode and corner:
+
+====== ============ ============ ============ ============ ============ ============
+Mode   Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
+====== ============ ============ ============ ============ ============ ============
+func   +29.4 ps     +31.7 ps     +156.1 ps    +17.3 ps     +220.0 ps    +9.1 ps
+bist   +29.4 ps     +31.7 ps     +156.1 ps    +17.3 ps     +220.0 ps    +9.1 ps
+shift  +5,429.4 ps  +31.7 ps     +5,556.1 ps  +17.3 ps     +5,620.0 ps  +9.1 ps
+====== ============ ============ ============ ============ ============ ============
+
+The worst setup path runs from ``res_ready`` through the ranker's insertion
+logic to ``u_ranker/_15447_``. The worst hold path is a scan path into the SI
+pin of a flip-flop of ``norm_threshold``, from its neighbour on the chain. The
+run took 25 minutes. Every check passed its own items, apart from IR drop
+below, and ``record``, which needs a first run with ``--record``. The other
+failures that the run printed are rows of the pending list under which nothing
+fails any more.
+
+========================= =========================================
+Figure                    Value
+========================= =========================================
+Placed cells              48,836 (6,900.9 um2 without banks and taps)
+Utilization               50.0%
+Signal wire               330,872 um, 532,068 vias, M2 to M6
+Router and DRC markers    0 and 0 (55 of 272 windows checked)
+Power, test=virus         41.9 mW, 23.5 mW of it in the banks
+Clock latency and skew    301.5 ps and 50.2 ps at SS
+Port register skew        30.7 ps
+========================= =========================================
+
+IR drop
+-------
+
+The slice has no bumps. The top lands a V6 array on the slice's M6 supply
+pins wherever one of its M7 straps crosses them, and sign-off feeds the slice
+at exactly those points (``power.sources``, written by ``make power-sources``
+from the top's power grid). The points are those of a south-row slice, whose
+M7 corridor for the column buses leaves a 53.4 um band of the slice without a
+strap, from x = 38.6 um to 92.0 um. That gives 588 points on VDD and 560 on
+VSS. The limit at the virus power is 0.8%, the slice's share of the
+specification's 3% at 1.25 times that power.
+
+=============================== ============= ============= ===========
+Feed (power 41.9 mW)            VDD drop      VSS drop      Worst place
+=============================== ============= ============= ===========
+South-row slice, with corridor  2.12% 14.9 mV 2.06% 14.4 mV (65.3, 149.9)
+M7 straps over the whole slice  0.61% 4.3 mV  0.51% 3.6 mV  (65.3, 149.9)
+=============================== ============= ============= ===========
+
+The second row comes from a run of the power and IR checks alone, with the
+feed points carried across the corridor at the same strap pitch (868 and 840
+points), as a north-row slice sees them. The worst drop lies in the middle of
+the corridor band, about 30 um from the nearest feed, in the pin channel
+between the west bank column and the middle pair at the north edge. The
+crossbar, the bank pins and many clock leaves crowd together there, and with
+the banks on either side, their current reaches the corridor's edges only
+along the M6 straps. In the picture of the south-row case below, pale yellow
+is under a sixth of the worst drop and dark red the worst 14.9 mV, in 2 um
+bins of cell pins. The banks are white.
+
+.. image:: hsd_slice_ir.png
+
+Run times
+---------
+
+============================== =========
+Stage                          Time
+============================== =========
+scan                           45 s
+cts                            211 s
+global_route (run 2)           345 s
+route                          81 min
+eco                            48 and 37 min
+gds                            15 s
+views (LEF, SS, FF, TT)        17 s + 3 x 50 s
+sign-off, every check          25 min
+============================== =========
+
+Open items
+----------
+
+- Static IR drop fails at the south-row slices: 2.12% on VDD and 2.06% on VSS
+  against 0.8%. Either the top keeps some M7 straps inside each corridor, or
+  the slice's M6 straps across the corridor band are made wider (M6 carries
+  16.9% of its tracks). Each needs its own stage rerun: the top's power grid,
+  or the slice from its power grid onwards.
+- The virus run reports ``bank_access_pct`` 44.5, well short of every bank
+  every cycle. Bank power does not depend on it, since a bank is charged by
+  its clock, but the logic power and its drop may be low.
+- ``signoff run --record`` has not been run, so ``record`` stays open.
+- DRC ran on 55 of the die's 272 windows. The other windows were not checked
+  in this run.
+- The flow sets a false path from ``bist_en`` in every stage, so the ECO, not
+  the repair stages, fixes its shift-mode hold. ``free_mode_selects`` should
+  leave ``bist_en`` timed at the next rebuild from scan.
+- The routed database was written by ``route.tcl`` under the name ``final``,
+  before the ECO took over that name. Its files were renamed to ``route`` and
+  its input stamp refreshed, which the next rebuild replaces.
+- Every bank path is an estimate, because the bank has only a typical view.
