@@ -204,12 +204,14 @@ come from ``python3 model/gather_model.py``.
        2^22 - NB. The RTL walked 128 bins for NB = 0 and was changed.
      - model
    * - 22
-     - The interface definition lists every scan port on clk, but chains 70 and 71
-       hold axil_clk flip-flops.
+     - The interface definition lists every scan port on clk, but the top
+       also has axil_clk flip-flops, which need a chain of their own.
      - Low
-     - scan_in[71:70] and scan_out[71:70] belong to axil_clk, as the
-       interface definition now says. Both clocks run at 10 ns in shift mode,
-       so the constraints are unaffected.
+     - The top's 6,606 clk flip-flops need seven chains of at most 1,000, so
+       chains 64 to 70 are on clk and chain 71 holds the 83 axil_clk
+       flip-flops, as the interface definition now says. Both clocks run at
+       10 ns in shift mode, and the port constraints time chain 71 against
+       axil_clk.
      - Scan shift simulation through every chain
    * - 23
      - The architecture listed a candidate-step host register, which the

@@ -59,10 +59,10 @@ scan_enable                 in    static    Scan shift enable
 test_mode                   in    static    Scan test mode
 =========================== ===== ========= ==========================================
 
-In functional use ``test_mode`` and ``scan_enable`` are 0. Chains 0 to 69 shift
-on ``clk`` and chains 70 and 71 on ``axil_clk``. Chains 0 to 63 are
-the slices' (slice *k* owns chains 8k to 8k+7), chains 64 to 69 are the top's
-``clk`` registers and chains 70 and 71 its ``axil_clk`` registers.
+In functional use ``test_mode`` and ``scan_enable`` are 0. Chains 0 to 70 shift
+on ``clk`` and chain 71 on ``axil_clk``. Chains 0 to 63 are the slices' (slice
+*k* owns chains 8k to 8k+7), chains 64 to 70 are the top's ``clk`` registers
+and chain 71 its ``axil_clk`` registers.
 
 Clocks and resets
 -----------------

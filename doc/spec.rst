@@ -374,16 +374,18 @@ synchronizers and the TAP are left off the chains. The detector has 72 chains,
 each with its own scan_in and scan_out port.
 
 ============== ======== ============ =====================================
-Owner          Chains   Clock        Flip-flops at most
+Owner          Chains   Clock        Flip-flops (scan stage)
 ============== ======== ============ =====================================
-Slice k        8k..8k+7 clk          8,000 per slice
-Top            64..69   clk          6,000
-Top            70..71   axil_clk     2,000
+Slice k        8k..8k+7 clk          6,853, 856 or 857 a chain
+Top            64..70   clk          6,606, 943 or 944 a chain
+Top            71       axil_clk     83
 ============== ======== ============ =====================================
 
-A slice of 24,000 cells has about 6,000 flip-flops, mainly the reassembly
-buffer, the word registers, the ranker and the pipeline registers, so eight
-chains of about 750 leave a margin of a quarter. At 100 MHz a 1,000-flip-flop
+The slice's flip-flops are mainly the reassembly buffer, the word registers,
+the ranker and the pipeline registers. The top's ``clk`` registers need seven
+chains to stay within 1,000, and its few ``axil_clk`` registers fill one. The
+counts come from the scan stage of each level's flow (``scan_chains.txt``
+under the build folder). At 100 MHz a 1,000-flip-flop
 chain shifts in 10 us.
 
 Memory BIST
@@ -471,16 +473,18 @@ Column bus                       Wires
 Tile data                        256
 Tile valid, first and last       4
 Configuration bus                39
-Pass start, busy and end         6
+Pass start                       2
 Result links, two slices         118
 BIST broadcast and fail flags    30
 Performance outputs              12
 Scan, two slices                 34
 Reset                            1
-Total                            500
+Total                            496
 ================================ =======
 
-The 500 wires take 32 um of M7 at its 64 nm pitch. The corridor is reserved
+The slice's busy and pass-end outputs are left open at the top, because the
+merge takes the end of a pass from the result stream and the pass queue keeps
+its own busy flags. The 496 wires take 32 um of M7 at its 64 nm pitch. The corridor is reserved
 at 40.1 um over each south-row slice, which is about 80% track use. Horizontal top wiring stays in the south band and the spine.
 
 Timing across the slice boundary

@@ -51,6 +51,12 @@ $(TOP)/views/hsd_slice.lef: $(TOP)/views.hash
 	cp $(TOP_VIEW_FILES) $(@D)/
 	@echo "views-top: $(SLICE_VIEWS) slice views: $(TOP_VIEW_FILES)"
 
+# Back-end settings and timing sessions of the stages after placement
+TOP_BACK_END := flow/top/back_end.tcl flow/top/corners.tcl
+
+# The slice's own GDS when it exists; else the top streams the slice as a black box
+TOP_SLICE_GDS := $(wildcard $(SLICE)/final.gds)
+
 # Stage stamps
 $(TOP)/synth.hash: $(TOP)/views/hsd_slice.lef FORCE
 	$(call input_hash,$(TOP_RTL) flow/top/synth.tcl $(TOP_FLOW) $(TOP_COPIES),$(TOP_RTL))
@@ -59,7 +65,18 @@ $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
 $(TOP)/pdn.hash: $(TOP)/floorplan.odb FORCE
 	$(call input_hash,$(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/corridors.tcl $(TOP_FLOW))
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	$(call input_hash,$(TOP)/pdn.odb flow/top/place.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/pdn.odb flow/top/place.tcl flow/top/global_router.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_COPIES))
+$(TOP)/scan.hash: $(TOP)/place.odb FORCE
+	$(call input_hash,$(TOP)/place.odb flow/top/scan.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+$(TOP)/cts.hash: $(TOP)/scan.odb FORCE
+	$(call input_hash,$(TOP)/scan.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+$(TOP)/global_route.hash: $(TOP)/cts.odb FORCE
+	$(call input_hash,$(TOP)/cts.odb flow/top/global_route.tcl flow/top/global_router.tcl $(TOP_SDC) $(TOP_FLOW) \
+	  $(TOP_BACK_END) $(TOP_COPIES))
+$(TOP)/route.hash: $(TOP)/global_route.odb FORCE
+	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+$(TOP)/gds.hash: $(TOP)/final.def FORCE
+	$(call input_hash,$(TOP)/final.def flow/top/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_GDS),$(TOP_SLICE_GDS))
 
 # Synthesis. Each run gets a fresh temporary folder, because ABC crashes
 # ("ABC failed with status B") on a merged Liberty that an earlier run
@@ -95,11 +112,54 @@ $(TOP)/place.odb: $(TOP)/place.hash | $(TOP_KIT_LIBS)
 $(TOP)/place.png: $(TOP)/place.odb flow/common/layout_image.py
 	$(PYTHON_EXE) flow/common/layout_image.py $(TOP)/reports/place_boxes.txt $@ 800
 
+# Overflow picture of the placement's global route
+$(TOP)/congestion.png: $(TOP)/place.odb flow/top/congestion_image.py
+	$(PYTHON_EXE) flow/top/congestion_image.py $(TOP)/reports/place_congestion.rpt $(TOP)/reports/place_boxes.txt \
+	  $(TOP)/reports/floorplan.txt $@ 800
+
+# Scan chains, clock tree and routing. Global routing writes its database only
+# with no overflow and setup within the limit that detailed routing can recover.
+$(TOP)/scan.odb: $(TOP)/scan.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/scan.log flow/top/scan.tcl > /dev/null
+	@grep "^scan: chain\|^scan: wrote\|left off" $(TOP_LOGS)/scan.log
+
+$(TOP)/cts.odb: $(TOP)/cts.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/cts.log flow/top/cts.tcl > /dev/null
+	@grep "^cts: .* on \|latency" $(TOP_LOGS)/cts.log
+	@cat $(TOP)/reports/cts_summary.txt
+
+$(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/global_route.log flow/top/global_route.tcl > /dev/null
+	@cat $(TOP)/reports/global_route_summary.txt
+
+$(TOP)/final.odb: $(TOP)/route.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/route.log flow/top/route.tcl > /dev/null
+	@cat $(TOP)/reports/route_summary.txt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# GDS, streamed from the DEF with the kit's cells, the slice merged from its own GDS and
+# the banks inside it as black boxes
+TOP_GDS_LEFS := $(GDS_LEFS) $(TOP)/views/hsd_slice.lef
+
+$(TOP)/final.gds: $(TOP)/gds.hash
+	$(PYTHON_EXE) flow/top/gds.py hsd_top $(TOP)/final.def $@ $(KIT_DIR)/KLayout/asap7.lyt \
+	  "$(TOP_GDS_LEFS)" "$(GDS_CELLS)" hsd_slice $(SLICE)/final.gds fakeram_256x64 > $(TOP_LOGS)/gds.log 2>&1
+	@grep "^gds:" $(TOP_LOGS)/gds.log
+
+$(TOP)/route.png: $(TOP)/final.gds flow/top/route_image.py
+	$(PYTHON_EXE) flow/top/route_image.py $(TOP)/final.gds $@ 800
+
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/pdn.odb
-place-top: $(TOP)/place.odb $(TOP)/place.png
+place-top: $(TOP)/place.odb $(TOP)/place.png $(TOP)/congestion.png
 bumps-top: signoff/hsd_top_bumps.toml
 views-top: $(TOP)/views/hsd_slice.lef
+scan-top: $(TOP)/scan.odb
+cts-top: $(TOP)/cts.odb
+global-route-top: $(TOP)/global_route.odb
+route-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds $(TOP)/route.png
 
 # Channel widths between the slices, on the placed top and on a bad case
 check-channels: $(TOP)/place.odb
@@ -120,4 +180,5 @@ early-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: synth-top floorplan-top place-top bumps-top views-top check-channels check-channels-bad early-top clean-top
+.PHONY: synth-top floorplan-top place-top bumps-top views-top scan-top cts-top global-route-top route-top \
+  gds-top check-channels check-channels-bad early-top clean-top

@@ -5,3 +5,18 @@ hsd_top place 1,place,-109.0,-5577.8,-85.1,,,4607.2
 hsd_top place 2,place,-356.6,-50783.0,-83.3,,,3709.5
 hsd_top place 3,place,-48.4,-1685.4,-81.7,59625,,3824.3
 hsd_top place 4,place,-10.8,-42.2,-72.2,56315,,3799.9
+hsd_slice route 1,global_route,5.4,0.0,10.0,0,,
+hsd_slice route 2,global_route,9.3,0.0,10.0,0,,6891.9
+hsd_slice route 2,route,26.1,0.0,-1.4,0,0,6891.9
+hsd_slice route 2,signoff,28.4,0.0,-8.3,0,0,6891.9
+hsd_slice eco 1,eco,11.1,0.0,9.1,0,0,6900.9
+hsd_slice eco 1,signoff,0.4,0.0,9.1,0,0,6900.9
+hsd_slice eco 2,eco,27.8,0.0,9.1,0,0,6900.9
+hsd_slice eco 2,signoff,29.4,0.0,9.1,0,0,6900.9
+hsd_top place 5,place,7.2,0.0,-79.6,398290,,3796.3
+hsd_top route 1,place,-70.2,-76.5,-81.7,0,,3791.3
+hsd_top route 1,cts,-235.5,-11325.6,-500.8,,,
+hsd_top route 2,cts,7.0,0.0,6.1,,,
+hsd_top route 3,place,5.0,0.0,-79.2,1225,,3802.1
+hsd_top route 4,place,5.0,0.0,-79.2,1899,,3802.1
+hsd_top route 4,cts,8.4,0.0,6.1,,,

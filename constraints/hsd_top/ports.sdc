@@ -44,9 +44,9 @@ set_input_delay {*}$jtag -min 0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$jtag -max $jtag_budget [get_ports tdo]
 set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
-# Scan at 40% of the chain clock's period; chains 70 and 71 are on axil_clk
+# Scan at 40% of the chain clock's period; chain 71 is on axil_clk
 set core_scan {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set core_scan_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
@@ -55,10 +55,10 @@ set_input_delay {*}$core -max $core_scan_budget [get_ports -filter "direction ==
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" $core_scan]
 set_output_delay {*}$core -max $core_scan_budget [get_ports -filter "direction == output" $core_scan]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" $core_scan]
-set_input_delay {*}$control -max $control_scan_budget [get_ports {scan_in[70] scan_in[71]}]
-set_input_delay {*}$control -min 0 [get_ports {scan_in[70] scan_in[71]}]
-set_output_delay {*}$control -max $control_scan_budget [get_ports {scan_out[70] scan_out[71]}]
-set_output_delay {*}$control -min 0 [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay {*}$control -max $control_scan_budget [get_ports {scan_in[71]}]
+set_input_delay {*}$control -min 0 [get_ports {scan_in[71]}]
+set_output_delay {*}$control -max $control_scan_budget [get_ports {scan_out[71]}]
+set_output_delay {*}$control -min 0 [get_ports {scan_out[71]}]
 set_input_delay {*}$core -max $core_scan_budget [get_ports {scan_enable test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_enable test_mode}]
 

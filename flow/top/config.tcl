@@ -35,6 +35,7 @@ set slice_keepout 1.08
 set channel_keepout 6.0
 set corridor_min_width 26.0
 set corridor_fill 0.6
+set edge_passage 3.008
 set pin_clearance 1.0
 set foot_prefix u_base
 set spine_prefix u_spine

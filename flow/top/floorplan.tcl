@@ -77,7 +77,10 @@ set spine_bottom [expr {$band + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
 # Reserve the M7 corridors and block M7 over the rest of the south row.
-# The floorplan keeps each corridor on its slice for the later stages.
+# The floorplan keeps each corridor on its slice for the later stages. A
+# narrow passage stays open along the die's east and west edges, where a
+# slice's far pins have no channel beside them: the global router does not
+# search the 70 um west to the corridor for them.
 source flow/top/corridors.tcl
 foreach corridor $corridors {
     lassign $corridor name low high bottom top nets
@@ -85,6 +88,8 @@ foreach corridor $corridors {
     set box [$inst getBBox]
     set left [ord::dbu_to_microns [$box xMin]]
     set right [ord::dbu_to_microns [$box xMax]]
+    if {$left <= 0.0} { set left [expr {$left + $edge_passage}] }
+    if {$right >= $die_width} { set right [expr {$right - $edge_passage}] }
     foreach {x1 x2} [list $left $low $high $right] {
         if {$x2 - $x1 < $m7_pitch} continue
         odb::dbObstruction_create $block $m7 {*}[lmap value [list $x1 $bottom $x2 $top] {ord::microns_to_dbu $value}]

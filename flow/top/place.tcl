@@ -134,9 +134,16 @@ report_tns -digits 1
 
 # Estimate congestion by global routing, with a bounded number of rip-up
 # rounds: the figure is an estimate, and a congested run would take hours
+source flow/top/global_router.tcl
+set_global_router 0 $min_routing_layer-$max_routing_layer
+utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
     -congestion_report_file $report_dir/place_congestion.rpt
+set routing [utl::teeStringEnd]
 estimate_parasitics -global_routing
+set overflow -1
+foreach {line count} [regexp -all -line -inline {^Total\s.*\s(\d+)\s*$} $routing] { set overflow $count }
+puts $summary [format "global_route_overflow %d" $overflow]
 
 # Count the nets whose M7 route guides cross the south row, in each corridor
 # and outside them

@@ -1,0 +1,77 @@
+"""Global-route overflow picture of the top"""
+
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Drawn in this order, the first on top
+COLORS = {"overflow": 0xd02020, "corridor": 0xf0f0f0, "slice": 0x9db8dc, "die": 0x000000}
+ENTRY = re.compile(r"comment: capacity:(\d+) usage:(\d+) overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - "
+                   r"\(([\d.]+), ([\d.]+)\)")
+
+
+def main():
+    report_file, boxes_file, floorplan_file, image_file, width = (
+        sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], int(sys.argv[5]))
+
+    # Read the die, the slices and the corridors
+    picture = db.Layout()
+    picture.dbu = 0.001
+    top = picture.create_cell("hsd_top")
+    layers = {kind: picture.layer(db.LayerInfo(kind)) for kind in COLORS}
+    slices = db.Region()
+    corridors = db.Region()
+    with open(boxes_file) as lines:
+        for line in lines:
+            kind, *corners = line.split()
+            x0, y0, x1, y1 = (float(value) for value in corners)
+            if kind == "die":
+                top.shapes(layers["die"]).insert(db.DBox(x0, y0, x1, y1))
+            elif kind == "bank":
+                slices.insert(db.DBox(x0, y0, x1, y1).to_itype(picture.dbu))
+    with open(floorplan_file) as lines:
+        for line in lines:
+            fields = line.split()
+            if fields and fields[0] == "corridor":
+                x0, x1, y0, y1 = (float(value) for value in fields[2:6])
+                corridors.insert(db.DBox(x0, y0, x1, y1).to_itype(picture.dbu))
+    top.shapes(layers["slice"]).insert(slices - corridors)
+    top.shapes(layers["corridor"]).insert(corridors)
+
+    # Mark every gcell that the router left over capacity
+    with open(report_file) as report:
+        text = report.read()
+    total = 0
+    cells = 0
+    for capacity, usage, overflow, x0, y0, x1, y1 in ENTRY.findall(text):
+        top.shapes(layers["overflow"]).insert(db.DBox(float(x0), float(y0), float(x1), float(y1)))
+        total += int(overflow)
+        cells += 1
+    print(f"congestion_image: {cells} gcells over capacity, {total} tracks of overflow in {report_file}")
+
+    # Draw it at the die's aspect ratio
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(picture, True)
+    view.add_missing_layers()
+    node = view.begin_layers()
+    while not node.at_end():
+        props = node.current()
+        name = picture.get_info(props.layer_index()).name
+        props.fill_color = COLORS[name]
+        props.frame_color = COLORS[name]
+        props.dither_pattern = 1 if name == "die" else 0
+        view.set_layer_properties(node, props)
+        node.next()
+    view.max_hier()
+    view.zoom_fit()
+    die = top.dbbox()
+    view.save_image(image_file, width, int(width * die.height() / die.width()))
+    print(f"congestion_image: wrote {image_file}")
+
+
+if __name__ == "__main__":
+    main()

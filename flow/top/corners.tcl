@@ -1,0 +1,85 @@
+# Top timing sessions
+
+# Read both corners into one session, with the slice's view of each
+# The RVT FF group is a later release whose XOR, XNOR and half-adder arcs are split apart
+# from the SS group's (STA-1111), so those few cells are timed less exactly at FF here.
+proc read_corners {vts} {
+  global kit_dir slice_lib
+  define_corners ss ff
+  source $kit_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach corner {SS FF} name {ss ff} {
+    foreach lib [kit_libs $corner $vts] { read_liberty -corner $name $lib }
+    read_liberty -corner $name $slice_lib($corner)
+  }
+}
+
+# Write worst setup and hold at each corner, in ps, to the log and a summary
+proc report_corners {stage channel} {
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    set figures [list \
+      setup_wns_ps [sta::worst_slack_scene $scene max] \
+      setup_tns_ps [sta::total_negative_slack_scene_cmd $scene max] \
+      hold_wns_ps [sta::worst_slack_scene $scene min]]
+    foreach {name value} $figures {
+      set line [format "%s_%s %.1f" $corner $name [sta::time_sta_ui $value]]
+      puts $channel $line
+      puts "$stage: $line"
+    }
+  }
+}
+
+# Free the test selects
+# Each mode's SDC holds them constant, which would hide the shift paths from repair.
+# Their own switching is never timed, because every mode holds them. With test_mode free,
+# the reset synchronizers' bypass passes the reset pins straight into the core, a path that
+# only the shift mode has and that never carries a functional reset, so it is cut here.
+proc free_mode_selects {selects bypassed} {
+  unset_case_analysis [get_ports $selects]
+  set_false_path -from [get_ports $selects]
+  set_false_path -from [get_ports $bypassed]
+}
+
+# Write each clock's insertion delay and spread at the top's own registers, and the worst
+# offset of a port register from the mean, at each corner, in ps. Port registers are those
+# on the interface ports' paths; the reset, test and scan ports reach nearly every register.
+proc report_tree {stage channel} {
+  global reset_ports mode_selects
+  set skip [get_ports [concat $reset_ports $mode_selects scan_in* scan_out*]]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] { if {[lsearch $skip $port] < 0} { lappend inputs $port } }
+  set outputs {}
+  foreach port [all_outputs] { if {[lsearch $skip $port] < 0} { lappend outputs $port } }
+  set port_cells {}
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+                       [get_fanin -to $outputs -startpoints_only -flat -only_cells]] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    set ports {}
+    dict for {pin corners} $pins {
+      set cell [get_full_name [$pin instance]]
+      dict for {corner time} $corners {
+        dict lappend times $corner [sta::time_sta_ui $time]
+        if {[dict exists $port_cells $cell]} { dict lappend ports $corner [sta::time_sta_ui $time] }
+      }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+      set lines [list [format "%s_%s_insertion_ps %.1f" $corner $clock $mean] \
+        [format "%s_%s_register_spread_ps %.1f" $corner $clock $spread]]
+      if {[dict exists $ports $corner]} {
+        set offset 0.0
+        foreach value [dict get $ports $corner] { set offset [expr {max($offset, abs($value - $mean))}] }
+        lappend lines [format "%s_%s_port_register_offset_ps %.1f" $corner $clock $offset]
+      }
+      foreach line $lines {
+        puts $channel $line
+        puts "$stage: $line"
+      }
+    }
+  }
+}
