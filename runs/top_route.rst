@@ -194,5 +194,7 @@ What failed or is open
   (``route-top``, ``gds-top``, ``flow/top/gds.py``) are written but have not
   run. The GDS stage merges ``build/hsd_slice/final.gds`` when it exists and
   otherwise streams the slice as a black box and says so.
-* The scan chains have not been shifted in simulation, and the shift mode
-  and the BIST mode were not timed here.
+* The scan shift script (``scripts/scan_shift.py``) shifts all 72 chains of
+  the scan-stage netlist with the slice netlist, 61,505 scan flops in all.
+  The routed netlist does not exist yet. The shift and BIST modes were not
+  timed here.

@@ -9,72 +9,93 @@ AXI4-Stream output. It is built in ASAP7 for a 1.0 GHz core clock as eight
 identical slice partitions (`hsd_slice`, each with eight 256x64 SRAM banks)
 under a top level (`hsd_top`), 64 SRAM macros in all.
 
-![Top after placement](runs/hsd_top_place.png)
+![Slice after routing](runs/hsd_slice_route.png)
 
-The picture shows the top after placement (run "hsd_top place 2"): eight
-slices in two rows around the spine, the south band with the interface units,
-the ports in red on the south edge and the cell density in grey. One slice
-after placement is in runs/hsd_slice_place.png.
+The picture shows one slice after routing and its ECO: signal wires on M3
+(green), M4 (yellow), M5 (red) and M6 (violet), with the four bank columns
+against the north (spine) edge. The top after placement is in
+runs/hsd_top_place.png, its global-route overflow before the router fix in
+runs/hsd_top_congestion.png, and the slice's IR map in
+runs/hsd_slice_ir.png.
 
 ## Targets and results
 
-Bench and mutant figures come from the CI run of commit `507e9d0`
-(`signoff run signoff/hsd_top.toml --only lock,design,bench,mutants`).
-Coverage was run once, on the RTL of commit `23f36ba`, and joins CI at RTL
-freeze.
-Layout figures name their run in `runs/runs.csv`. Slack is at SS (0.63 V,
-100 C) with 5% OCV and ideal clocks, and every path through a bank rests on
-its typical-only view, so those figures are estimates.
+Bench, coverage and mutant figures come from the sign-off run of the slice
+configuration on commit `4f3f719`, which runs the bench of the top around
+`dut.u_slice_0`, and agree with the CI run. The slice's layout figures come
+from the same whole sign-off run (`signoff run signoff/hsd_slice.toml`, on
+ECO 2, runs/slice_route.rst). The top's figures come from its flow runs in
+runs/top_route.rst, with estimated parasitics, and name their run in
+runs/runs.csv. Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and
+every path through a bank rests on its typical-only view, so those figures
+are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +1.3 ps placed, -7.1 ps with global-route parasitics; top -356.6 ps placed | runs "hsd_slice place 2", "hsd_top place 2" |
-| Hold at SS and FF | slack >= 0 | slice +5.6 ps and top -83.3 ps at SS placed (ideal clocks); FF after the clock tree not yet | runs "hsd_slice place 2", "hsd_top place 2" |
-| Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; early sign-off sdc, constrained and exceptions pass at both levels | CI |
-| SLVT share per level | at most 28% | 0% at both levels (no repair after the tree yet) | runs "hsd_slice place 2", "hsd_top place 2" |
-| Partition utilization | 53% | outline sized for 52.5% after 1.3 growth; 46.5% after placement | run "hsd_slice place 2" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode); top +8.4 ps after the clock tree, -60.4 ps with global-route parasitics on the placement | runs/slice_route.rst; "hsd_top route 4" |
+| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top +6.1 ps at FF after the clock tree | runs/slice_route.rst; "hsd_top route 4" |
+| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 50.2 ps, port registers 30.7 ps (passes the clocks check); top port registers within 22.2 ps at SS | sign-off; "hsd_top route 4" |
+| Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels | sign-off, CI |
+| SLVT share per level | at most 28% | slice 0.1% routed; top 0% | own check |
+| Partition utilization | 53% | 50.0% routed | sign-off |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um | top floorplan |
-| Signal layers | M1-M6 slice, M1-M7 top | slice global route on M2-M6; slice LEF has no M7 | run "hsd_slice place 2" |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels | not analysed yet | open |
+| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top not routed | runs/slice_route.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 2.12% VDD, 2.06% VSS at a south-row slice; 0.61% with straps across the corridor; top not analysed | runs/slice_route.rst |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 44.5% of bank-cycles by chip enable; every bank clock runs | test=virus |
-| Memory BIST | passes in simulation on the final netlist | passes on the RTL; final netlist not yet | test=bist |
-| Size | about 206,000 cells, 64 SRAM macros | about 396,500 placed cells (8 x 45,485 + 26,805) before scan and tree, 64 macros | runs "hsd_slice place 2", "hsd_top place 2" |
-| Testbench mutants | 26 of 30 and 14 of 20 | one survivor in 50 (29 of 30, 20 of 20) | CI, commit 507e9d0 |
-| Coverage | 90% of lines and branches | passes | commit 23f36ba |
+| Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks | sign-off |
+| Memory BIST | passes in simulation on the final netlist | slice gate-level simulation passes every run, BIST included; top netlist not routed | sign-off (gatesim) |
+| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,505 flops) shift on its scan-stage netlist | scripts/scan_shift.py |
+| Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 33,400 at the top after its tree | sign-off; "hsd_top route 4" |
+| Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 18 of 20 | CI; slice sign-off |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; slice sign-off |
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size on the designed floorplan. The slice's clock tree, routing and GDS stages
-are written and were started, and the top is placed only. Every check that
-needs a routed database is listed in `signoff/pending` with its reason.
+The design is not signed off. The slice is routed to GDS with its hand-off
+views, and its whole sign-off run fails only static IR drop and the first
+`--record` run. The top has its scan chains and clock tree but does not yet
+route. Every open item is listed in `signoff/pending` with its figure.
 
 Open items:
 
-- The top misses setup by 356.6 ps after placement (run "hsd_top place 2"),
-  against an aim of -50 ps at this stage.
+- Static IR drop of a south-row slice is 2.12% against 0.8%, because the
+  top's M7 corridor for the column buses leaves 53 um of the slice without
+  straps. Keeping some M7 straps in each corridor, or widening the slice's
+  M6 straps there, would fix it, and each needs its stage rerun.
+- Global routing of the top leaves seven nets at the east end of
+  `u_slice_3`, 70 um from its corridor. Each corridor is centred on the load
+  and result buses, while the slice spreads about 150 further pins along its
+  spine edge. The next floorplan should centre the corridors on all of a
+  slice's pins. A placement with the slice views of the last ECO did not
+  converge, for a reason not yet found.
+- The top has no detailed routing, GDS, IR analysis, gate-level simulation
+  or whole sign-off run yet, and flat timing has run only as a smoke test.
+- The top's synthesis does not keep register names, so the crossing entry
+  for the BIST fail flags matches nothing until it does.
 - The slice is about twice the plan's 24,000 cells, and the chip about
-  396,500 cells against about 206,000. The reason and the cell count for each
-  LANES setting are in the specification, section Size.
+  424,000 cells against about 206,000. The reason and the cell count for
+  each LANES setting are in the specification, section Size.
 - The power virus reaches 44.5% of bank-cycles by chip enable, not every bank
   every cycle. Word reuse caps a gathering slice near 53%. The bank's Liberty
   charges every clock edge, and every bank clock runs in the virus, so SRAM
   power is counted at the accessed figure (design review, row 14).
-- One mutant survives: the ranker's handling of two insertions in consecutive
-  cycles, which cannot occur because a candidate takes at least 16/LANES = 2
-  cycles.
-- Memory BIST started while a pass runs leaves that pass's outcome
-  undefined, and the interface definition does not state it yet. The top
-  does not hold BIST back until the slices are idle.
+- One mutant in the main draw survives: the ranker's handling of two
+  insertions in consecutive cycles, which cannot occur because a candidate
+  takes at least 16/LANES = 2 cycles.
 - CAPS reads its lane count from a constant in the top's register block,
   which must follow any change of the slice's LANES default.
-- Slice chains 0 to 63 pass straight through the top in the RTL, and the
-  top's own chains 64 to 71 are tied off until the flow stitches them.
-- IR drop, clock trees, routing, gate-level simulation, scan shift, flat
-  timing and the four-state simulation are not run yet.
+- The flow's repair stages leave `bist_en` under a false path, so the ECO
+  stage repairs its shift-mode hold. The slice's DRC check sampled 55 of 272
+  windows in this run.
+- Icarus cannot compile the crossbar's variable index on the outer
+  dimension of a packed array, so the four-state simulation
+  (`scripts/four_state.py`) runs the top's RTL with the slice as Yosys
+  elaborates it. It finds every control output known after reset.
+- CI took 1,281 s on a clean clone with four cores, a little over the
+  20-minute aim.
 
 ## Using the repository
 
@@ -84,20 +105,23 @@ Icarus Verilog, KLayout, GNU make, Python 3 and the installed sign-off command
 `$FLOW_HOME/platforms/asap7` (OpenROAD-flow-scripts); nothing of the kit is
 copied into the repository, and run-time copies go under `build/`.
 
-The test command is `make ci`. It runs the lock, design, testbench and mutant
-checks of the top, the slice flow through global placement with its checks
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies), the early sign-off checks of both levels and the
-project's own checks on their bad inputs. `.ci/run` installs what it needs and
-calls it.
+The test command is `make ci`. It runs the lock, design, testbench, mutant
+and coverage checks of the top, the slice flow through global placement with
+its checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies), the early sign-off checks of both levels and
+the project's own checks on their bad inputs. The slice flow, the top's
+synthesis and the function checks run side by side. `.ci/run` installs what
+it needs and calls it.
 
 | Target | What it builds |
 |---|---|
 | `make synth floorplan pdn global-place place` | Slice stages, each saved as a database under `build/hsd_slice/` |
-| `make abstract` | Slice LEF and SS/FF timing models for the top |
+| `make scan cts global-route route eco gds views` | Slice back end; the ECO stage writes the hand-off database `final.odb`, and `views` writes the LEF and one Liberty view a corner |
 | `make synth-top floorplan-top place-top` | Top stages under `build/hsd_top/` |
+| `make scan-top cts-top global-route-top route-top gds-top` | Top back end (routing does not yet complete) |
 | `make check-slice check-channels` | Own checks of utilization, SLVT share, floorplan and channel width |
-| `make check-scripts check-channels-bad` | Each own check on a bad input, which must fail |
+| `make check-scripts check-channels-bad check-signoff-scripts` | Each own check on a bad input, which must fail |
+| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each and the own scripts (scan shift, four-state simulation, flat timing, utilization, SLVT share, channels) |
 | `make ci` | The continuous-integration run |
 
 A stage reruns only when the content of its inputs changes. `build/` is never
