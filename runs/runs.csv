@@ -20,3 +20,6 @@ hsd_top route 2,cts,7.0,0.0,6.1,,,
 hsd_top route 3,place,5.0,0.0,-79.2,1225,,3802.1
 hsd_top route 4,place,5.0,0.0,-79.2,1899,,3802.1
 hsd_top route 4,cts,8.4,0.0,6.1,,,
+hsd_top route 6,place,-357.3,-3477.9,-71.3,0,,4638.3
+hsd_top route 6,cts,-19.3,-19.3,5.1,,,
+hsd_top route 6,global_route,-21.1,-41.5,10.0,0,,

@@ -74,9 +74,9 @@ The 1,899 tracks left in route run 4 are seven nets, most of them the
 ``scan_out`` pins of ``u_slice_3``, which the slice puts at its east end.
 That end lies on the die's edge, 70 um east of its corridor and with no
 channel beside it, and the router's maze search did not reach the corridor.
-The floorplan now leaves a 3 um M7 passage open along the die's east and
-west edges over the south row. This change has not yet run through the
-flow (see below).
+Route run 5 left a 3 um M7 passage open along the die's east and west
+edges over the south row, and route run 6 replaces it with a scan corridor
+over each slice's chain ends (see the last section).
 
 Scan
 ----
@@ -138,7 +138,7 @@ clk insertion at the registers      743.2 ps     477.2 ps
 clk spread over the registers       69.7 ps      58.2 ps
 Worst port register from the mean   22.2 ps      19.1 ps
 axil_clk worst port register        14.2 ps      12.0 ps
-Slice clock pins from the target    -2.6 to +29.3 ps (SS)
+Slice clock pins from the target    -2.6 to 29.3 not measured
 Setup WNS / TNS                     +8.4 / 0 ps  +276.0 / 0 ps
 Hold WNS                            +22.2 ps     +6.1 ps
 =================================== ============ ============
@@ -170,6 +170,10 @@ route run 5 Edge passages and the slice views of 17:49: global placement
             did not converge (HPWL from 0.8 to 9.4 million um after its
             second timing-driven pass, overflow 0.5 to 0.8 after 1,660
             iterations) and was stopped.
+route run 6 Slice views of 17:49, strap pairs in the corridors, scan
+            corridors, virtual timing-driven passes and no routing
+            reserve: placement estimate without overflow, clock tree at
+            -19.3 ps, global route as below (see the last section).
 =========== ============================================================
 
 The edge passages were also tried on the clock-tree database of route
@@ -181,15 +185,12 @@ slice). That run did not end within the hour either.
 What failed or is open
 ----------------------
 
-* Global routing of the top with the slice flow's views does not reach zero
-  overflow. The slice's pins span its whole spine edge, while the corridors
-  are centred on the load and result buses, so about 150 pins of each slice
-  must reach their corridor along the spine or through a channel. The next
-  step is to centre each corridor on all of its slice's pins, or widen it,
-  and to judge the result at the placement estimate.
-* Global placement with the slice views of 17:49 diverges (route run 5), so
-  the last placed, scanned and clock-tree databases are those of route
-  run 4.
+* Global routing of the top with the slice flow's views did not reach zero
+  overflow up to route run 5. Route run 6 fixes it with scan corridors (see
+  the next section).
+* Global placement with the slice views of 17:49 diverged in route run 5.
+  Route run 6 finds the fenced region placement, not the timing views, to
+  be the trigger (see the next section).
 * Detailed routing, antenna checks, fill and the GDS stage
   (``route-top``, ``gds-top``, ``flow/top/gds.py``) are written but have not
   run. The GDS stage merges ``build/hsd_slice/final.gds`` when it exists and
@@ -198,3 +199,202 @@ What failed or is open
   the scan-stage netlist with the slice netlist, 61,505 scan flops in all.
   The routed netlist does not exist yet. The shift and BIST modes were not
   timed here.
+
+Corridor straps, scan corridors and the placement divergence
+------------------------------------------------------------
+
+Route run 6 rebuilt the top from synthesis on the slice views of 17:49,
+with three changes to the floorplan, the power grid and the placement.
+Each south-row slice now gets M7 power straps inside its column corridor,
+a second, narrow corridor over its scan chain ends, and a column corridor
+centred on all the pins that its column stage serves.
+
+Straps in the corridors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's static drop failed at 2.12% on VDD because the corridor left
+53.4 um of a south-row slice without an M7 strap, so without V6 cuts onto
+its M6 supply pins. ``flow/top/pdn.tcl`` now keeps every second pair of the
+top's M7 straps inside each corridor (``corridor_strap_step``), a pair every
+10.88 um in place of 5.44 um. The corridor blockage that pdngen sees during
+the build is cut into pieces with a 0.2 um window around each kept pair, so
+the kept straps get the same V6 arrays onto the slice's M6 pins as outside
+the corridor (``-cut_pitch`` 0.078 um). The stage reports the tracks that
+the straps take, with the 72 nm wide-metal spacing on both sides::
+
+    pdn: u_slice_0    corridor      x 47.472 to 106.480 um, 922 tracks, 5 strap pairs take 110, 380 V6 arrays
+    pdn: u_slice_1    corridor      x 228.464 to 287.472 um, 922 tracks, 6 strap pairs take 132, 476 V6 arrays
+    pdn: u_slice_1    scan_corridor x 337.328 to 345.008 um, 120 tracks, 1 strap pairs take 22, 162 V6 arrays
+
+A pair takes 22 of the 922 tracks of a column corridor, 12% to 14% in all,
+and the corridor is sized for that (below). ``make power-sources`` then wrote
+672 VDD and 616 VSS feed points for ``u_slice_0`` (588 and 560 before), and
+the power and IR checks of the slice ran on its final database of 18:16::
+
+    signoff run signoff/hsd_slice.toml --only power,ir --out build/signoff/hsd_slice_ir_corridor
+    PASS  power        3 of 3 items passed, 980 s
+    drop/VDD  0.67457 % (at most 0.8), 4.72 mV at clkbuf_leaf_199_clk (65.286, 149.85)
+    drop/VSS  0.561 % (at most 0.8), 3.93 mV at clkbuf_leaf_191_clk (63.126, 151.74)
+
+The check ends in FAIL only on its item ``pending/*``, because the pending
+row ``hsd_slice:ir`` now lists a check that passes. The worst drop stays at
+the same place in the pin channel of the slice, 4.7 mV against 14.9 mV
+without straps and 4.3 mV with the full pitch.
+
+Corridors over the pins that cross
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The overflow of route run 4 was seven nets, the ``scan_out`` pins of
+``u_slice_3`` at 160.6 to 163.0 um along its spine edge, with M7 blocked
+above them and no channel to the east. Every other slice pin goes to the
+column stage in the spine (``u_spine_c``), whose cells sit next to their
+pins and can turn along the spine to the corridor. The scan chain ends are
+the exception: they run straight to the die's south edge, and the chain ends
+of the north-row slice cross the south row at the same x.
+
+``flow/top/corridors.tcl`` now sorts each column's nets by query. A net that
+also reaches another column's slice (``clk``, ``test_mode``,
+``scan_shift``) is left out. A net to a top port (the 16 scan chain ends of
+each slice) goes into a scan corridor over those pins, 1 um wider on each
+side, and every other net into the column corridor, now centred on the mean
+of its pins (76.9 um into the slice, where the load and result pins alone
+gave 65.3 um). Both are sized for their nets at 60% of the tracks plus the
+tracks of their strap pairs. The edge passages of route run 5 are gone.
+
+=========================== ================== ==================
+Corridor of ``u_slice_0``   x (um)             Tracks and nets
+=========================== ================== ==================
+Column, before              38.576 to 92.016   835 for 501
+Column, after               47.472 to 106.480  922 for 466
+Scan, after                 156.336 to 164.016 120 for 32
+=========================== ================== ==================
+
+Placement divergence
+~~~~~~~~~~~~~~~~~~~~
+
+Route run 5 blamed the second timing-driven pass, because the half-perimeter
+wirelength grew from 0.80 to 2.2 million um within 30 iterations after it.
+That pass kept its repair (1,043 buffers added and 4,923 rebuffered, 5,966
+new cells at overflow 0.19), so the placement now runs its timing-driven
+passes virtually (``-keep_resize_below_overflow 0``): they weight the nets
+and take their buffers out again. The run diverged all the same, at the same
+iteration, and so did a placement without ``-timing_driven`` at all::
+
+       290 |   0.2124 |  8.423239e+05 |   +3.72% |  2.40e-06 |
+       299 |   0.0998 |  1.440198e+06 |          |  1.67e-05 | u_spine_3
+    [INFO GPL-1016] Region 'u_spine_3' placement finished at iteration 299
+       300 |   0.4797 |  1.568543e+06 |  +86.22% |  3.35e-06 |
+
+So neither the timing views nor the timing-driven pass is the cause. The
+slice views of 15:27 were overwritten, but the abstract's 408 signal pins
+stand where they stood in an earlier abstract of 14:46, and only the
+timing-driven pass reads the Liberty. The placement without the column fences (their regions
+and groups removed) converged at iteration 352 with 0.52 million um. The
+divergence comes from the fenced placement itself: the spine regions reach
+their target at iteration 299 to 303, while the top-level region is still at
+an overflow of 0.21, and the top-level region then diverges. The placer
+detects it and goes back to its snapshot at iteration 289 (overflow 0.179),
+which the legalizer completes with an average move of 8.8 um and at most
+140.7 um. A second placement pass without the fences, started from that
+snapshot, did not keep the spread (the placer's density penalty starts
+again from its initial value), so it was stopped. The cause of the
+divergence in the region placer itself is not found. Route run 4 converged
+with the same fences, and its log was overwritten, so the two cannot be
+compared line by line.
+
+Global routing reserve
+~~~~~~~~~~~~~~~~~~~~~~
+
+The global-route stage first ran with its track reserve of 0.25 on M2 to
+M6. Its first routing pass had not ended after 32 minutes, and a bounded
+run of the same routing on the clock-tree database showed why::
+
+    M2         Horizontal    1239832        891289          28.11%
+    M6         Horizontal     789422        531030          32.73%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net25186
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net25187
+
+The top uses M2 to M6 only in the band and the spine, since the slices and
+the channels are blocked, and there the reserve takes a third of M6. The
+router kept removing the wide-wire rule from one clock trunk net after
+another without reaching zero overflow. The placement estimate routes the
+same nets without a reserve and without overflow, so ``flow/top/back_end.tcl``
+now sets the reserve to 0 for the top. Neither the scan nor the clock-tree
+script reads it, so their databases of this run were kept and only their
+input stamps were refreshed.
+
+Results
+~~~~~~~
+
+.. image:: hsd_top_corridors.png
+
+The picture shows the placement estimate of route run 6: each south-row
+slice (blue) with its column corridor and, at its east end, its scan
+corridor (light grey). No gcell is left over capacity.
+
+=================================== ================ ================
+Figure                              Route run 4      Route run 6
+=================================== ================ ================
+Column corridor of ``u_slice_0``    38.6 to 92.0 um  47.5 to 106.5 um
+M7 strap pairs in it                0                5 (110 tracks)
+Slice feed points, VDD / VSS        588 / 560        672 / 616
+Slice static drop, VDD / VSS        2.12% / 2.06%    0.67% / 0.56%
+Overflow, placement estimate        1,899            0
+Nets on M7 across the south row     1,697 + 275      1,760 + 219
+Placed setup WNS, placement RC      +5.0 ps          -357.3 ps
+Setup WNS, global-route RC          -60.4 ps         -377.9 ps
+Setup WNS / TNS after clock tree    +8.4 / 0 ps      -19.3 / -19.3 ps
+Hold WNS after clock tree, SS / FF  +22.2 / +6.1 ps  +23.1 / +5.1 ps
+Overflow, global-route stage        not reached      0
+Setup WNS / TNS, global route       not reached      -21.1 / -41.5 ps
+Hold WNS, global route, SS / FF     not reached      +31.5 / +10.0 ps
+=================================== ================ ================
+
+The drops of route run 4 come from the slice's sign-off run (see the slice's
+routing record, IR drop), those of route run 6 from
+``build/signoff/hsd_slice_ir_corridor``. The
+nets across the south row are the four column corridors added up, with the
+nets outside the corridors (the channels) after the plus sign; route run 6
+counts the scan corridors with their columns (75, 68, 65 and 82 nets). The
+placement, clock-tree and global-route figures come from
+``build/hsd_top/reports/place_summary.txt``, ``cts_summary.txt`` and
+``global_route_summary.txt``.
+
+The placed timing is worse. The placement ends at the placer's snapshot at
+overflow 0.18, and the repair then adds 4,871 buffers, 4,638 um2 of cells
+against 3,802 um2. The worst path runs from the core reset
+synchronizer near the east end of the band through a buffer chain over
+320 um of the band to ``m_axis_cand_tvalid``. The clock-tree repair recovers
+it to -19.3 ps with 105 buffers and 228 resized cells (154 SLVT cells in all,
+0.4%), and 3,423 hold buffers.
+
+Global routing leaves four setup endpoints, all in the band::
+
+    s_axis_plane_tready (output)         1352.3 1373.4  -21.1 (VIOLATED)
+    m_axis_cand_tvalid (output)          1402.3 1414.3  -12.0 (VIOLATED)
+    _27198_/D (SDFHx1_ASAP7_75t_L)       1725.1 1730.4   -5.3 (VIOLATED)
+    _26987_/D (SDFHx1_ASAP7_75t_L)       1728.0 1731.1   -3.1 (VIOLATED)
+
+They are within the stage's limit of -50 ps, so the stage wrote
+``build/hsd_top/global_route.odb``.
+
+What failed or is open after route run 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The region placer still diverges with the column fences, so the placement
+  is the placer's snapshot at overflow 0.18. The cause inside the placer is
+  not found.
+* Setup misses by 21.1 ps at global route on two output ports and two
+  registers of the band, with estimated parasitics.
+* The global-route stage runs without a track reserve on M2 to M6, so
+  detailed routing has no margin in the band and spine. Detailed routing
+  (``make route-top``) was started on the global-route database and stopped
+  after 18 minutes, in track assignment, before its first routing pass. Pin
+  access took 6 minutes (``DRT-0166``) and raised no error. No routed
+  database, DRC count or GDS exists for the top.
+* The slice's IR drop passes with the new feed points, but the pending row
+  ``hsd_slice:ir`` still stands, so the check fails on ``pending/*``. The
+  top's own IR drop has not been analysed.
+* The band under each column corridor now has an M7 strap pair every
+  10.88 um in place of none, which the top's IR analysis must judge.

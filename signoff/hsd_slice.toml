@@ -251,34 +251,174 @@ sources.VDD = [
   ["M6", 34.728, 138.057],
   ["M6", 34.728, 143.457],
   ["M6", 34.728, 148.857],
-  ["M6", 94.568, 3.057],
-  ["M6", 94.568, 8.457],
-  ["M6", 94.568, 13.857],
-  ["M6", 94.568, 19.257],
-  ["M6", 94.568, 24.657],
-  ["M6", 94.568, 30.057],
-  ["M6", 94.568, 35.457],
-  ["M6", 94.568, 40.857],
-  ["M6", 94.568, 46.257],
-  ["M6", 94.568, 51.657],
-  ["M6", 94.568, 57.057],
-  ["M6", 94.568, 62.457],
-  ["M6", 94.568, 67.857],
-  ["M6", 94.568, 73.257],
-  ["M6", 94.568, 78.657],
-  ["M6", 94.568, 84.057],
-  ["M6", 94.568, 89.457],
-  ["M6", 94.568, 94.857],
-  ["M6", 94.568, 100.257],
-  ["M6", 94.568, 105.657],
-  ["M6", 94.568, 111.057],
-  ["M6", 94.568, 116.457],
-  ["M6", 94.568, 121.857],
-  ["M6", 94.568, 127.257],
-  ["M6", 94.568, 132.657],
-  ["M6", 94.568, 138.057],
-  ["M6", 94.568, 143.457],
-  ["M6", 94.568, 148.857],
+  ["M6", 40.168, 3.057],
+  ["M6", 40.168, 8.457],
+  ["M6", 40.168, 13.857],
+  ["M6", 40.168, 19.257],
+  ["M6", 40.168, 24.657],
+  ["M6", 40.168, 30.057],
+  ["M6", 40.168, 35.457],
+  ["M6", 40.168, 40.857],
+  ["M6", 40.168, 46.257],
+  ["M6", 40.168, 51.657],
+  ["M6", 40.168, 57.057],
+  ["M6", 40.168, 62.457],
+  ["M6", 40.168, 67.857],
+  ["M6", 40.168, 73.257],
+  ["M6", 40.168, 78.657],
+  ["M6", 40.168, 84.057],
+  ["M6", 40.168, 89.457],
+  ["M6", 40.168, 94.857],
+  ["M6", 40.168, 100.257],
+  ["M6", 40.168, 105.657],
+  ["M6", 40.168, 111.057],
+  ["M6", 40.168, 116.457],
+  ["M6", 40.168, 121.857],
+  ["M6", 40.168, 127.257],
+  ["M6", 40.168, 132.657],
+  ["M6", 40.168, 138.057],
+  ["M6", 40.168, 143.457],
+  ["M6", 40.168, 148.857],
+  ["M6", 45.608, 3.057],
+  ["M6", 45.608, 8.457],
+  ["M6", 45.608, 13.857],
+  ["M6", 45.608, 19.257],
+  ["M6", 45.608, 24.657],
+  ["M6", 45.608, 30.057],
+  ["M6", 45.608, 35.457],
+  ["M6", 45.608, 40.857],
+  ["M6", 45.608, 46.257],
+  ["M6", 45.608, 51.657],
+  ["M6", 45.608, 57.057],
+  ["M6", 45.608, 62.457],
+  ["M6", 45.608, 67.857],
+  ["M6", 45.608, 73.257],
+  ["M6", 45.608, 78.657],
+  ["M6", 45.608, 84.057],
+  ["M6", 45.608, 89.457],
+  ["M6", 45.608, 94.857],
+  ["M6", 45.608, 100.257],
+  ["M6", 45.608, 105.657],
+  ["M6", 45.608, 111.057],
+  ["M6", 45.608, 116.457],
+  ["M6", 45.608, 121.857],
+  ["M6", 45.608, 127.257],
+  ["M6", 45.608, 132.657],
+  ["M6", 45.608, 138.057],
+  ["M6", 45.608, 143.457],
+  ["M6", 45.608, 148.857],
+  ["M6", 56.488, 3.057],
+  ["M6", 56.488, 8.457],
+  ["M6", 56.488, 13.857],
+  ["M6", 56.488, 19.257],
+  ["M6", 56.488, 24.657],
+  ["M6", 56.488, 30.057],
+  ["M6", 56.488, 35.457],
+  ["M6", 56.488, 40.857],
+  ["M6", 56.488, 46.257],
+  ["M6", 56.488, 51.657],
+  ["M6", 56.488, 57.057],
+  ["M6", 56.488, 62.457],
+  ["M6", 56.488, 67.857],
+  ["M6", 56.488, 73.257],
+  ["M6", 56.488, 78.657],
+  ["M6", 56.488, 84.057],
+  ["M6", 56.488, 89.457],
+  ["M6", 56.488, 94.857],
+  ["M6", 56.488, 100.257],
+  ["M6", 56.488, 105.657],
+  ["M6", 56.488, 111.057],
+  ["M6", 56.488, 116.457],
+  ["M6", 56.488, 121.857],
+  ["M6", 56.488, 127.257],
+  ["M6", 56.488, 132.657],
+  ["M6", 56.488, 138.057],
+  ["M6", 56.488, 143.457],
+  ["M6", 56.488, 148.857],
+  ["M6", 67.368, 3.057],
+  ["M6", 67.368, 8.457],
+  ["M6", 67.368, 13.857],
+  ["M6", 67.368, 19.257],
+  ["M6", 67.368, 24.657],
+  ["M6", 67.368, 30.057],
+  ["M6", 67.368, 35.457],
+  ["M6", 67.368, 40.857],
+  ["M6", 67.368, 46.257],
+  ["M6", 67.368, 51.657],
+  ["M6", 67.368, 57.057],
+  ["M6", 67.368, 62.457],
+  ["M6", 67.368, 67.857],
+  ["M6", 67.368, 73.257],
+  ["M6", 67.368, 78.657],
+  ["M6", 67.368, 84.057],
+  ["M6", 67.368, 89.457],
+  ["M6", 67.368, 94.857],
+  ["M6", 67.368, 100.257],
+  ["M6", 67.368, 105.657],
+  ["M6", 67.368, 111.057],
+  ["M6", 67.368, 116.457],
+  ["M6", 67.368, 121.857],
+  ["M6", 67.368, 127.257],
+  ["M6", 67.368, 132.657],
+  ["M6", 67.368, 138.057],
+  ["M6", 67.368, 143.457],
+  ["M6", 67.368, 148.857],
+  ["M6", 78.248, 3.057],
+  ["M6", 78.248, 8.457],
+  ["M6", 78.248, 13.857],
+  ["M6", 78.248, 19.257],
+  ["M6", 78.248, 24.657],
+  ["M6", 78.248, 30.057],
+  ["M6", 78.248, 35.457],
+  ["M6", 78.248, 40.857],
+  ["M6", 78.248, 46.257],
+  ["M6", 78.248, 51.657],
+  ["M6", 78.248, 57.057],
+  ["M6", 78.248, 62.457],
+  ["M6", 78.248, 67.857],
+  ["M6", 78.248, 73.257],
+  ["M6", 78.248, 78.657],
+  ["M6", 78.248, 84.057],
+  ["M6", 78.248, 89.457],
+  ["M6", 78.248, 94.857],
+  ["M6", 78.248, 100.257],
+  ["M6", 78.248, 105.657],
+  ["M6", 78.248, 111.057],
+  ["M6", 78.248, 116.457],
+  ["M6", 78.248, 121.857],
+  ["M6", 78.248, 127.257],
+  ["M6", 78.248, 132.657],
+  ["M6", 78.248, 138.057],
+  ["M6", 78.248, 143.457],
+  ["M6", 78.248, 148.857],
+  ["M6", 89.128, 3.057],
+  ["M6", 89.128, 8.457],
+  ["M6", 89.128, 13.857],
+  ["M6", 89.128, 19.257],
+  ["M6", 89.128, 24.657],
+  ["M6", 89.128, 30.057],
+  ["M6", 89.128, 35.457],
+  ["M6", 89.128, 40.857],
+  ["M6", 89.128, 46.257],
+  ["M6", 89.128, 51.657],
+  ["M6", 89.128, 57.057],
+  ["M6", 89.128, 62.457],
+  ["M6", 89.128, 67.857],
+  ["M6", 89.128, 73.257],
+  ["M6", 89.128, 78.657],
+  ["M6", 89.128, 84.057],
+  ["M6", 89.128, 89.457],
+  ["M6", 89.128, 94.857],
+  ["M6", 89.128, 100.257],
+  ["M6", 89.128, 105.657],
+  ["M6", 89.128, 111.057],
+  ["M6", 89.128, 116.457],
+  ["M6", 89.128, 121.857],
+  ["M6", 89.128, 127.257],
+  ["M6", 89.128, 132.657],
+  ["M6", 89.128, 138.057],
+  ["M6", 89.128, 143.457],
+  ["M6", 89.128, 148.857],
   ["M6", 100.008, 3.057],
   ["M6", 100.008, 8.457],
   ["M6", 100.008, 13.857],
@@ -307,34 +447,6 @@ sources.VDD = [
   ["M6", 100.008, 138.057],
   ["M6", 100.008, 143.457],
   ["M6", 100.008, 148.857],
-  ["M6", 105.448, 3.057],
-  ["M6", 105.448, 8.457],
-  ["M6", 105.448, 13.857],
-  ["M6", 105.448, 19.257],
-  ["M6", 105.448, 24.657],
-  ["M6", 105.448, 30.057],
-  ["M6", 105.448, 35.457],
-  ["M6", 105.448, 40.857],
-  ["M6", 105.448, 46.257],
-  ["M6", 105.448, 51.657],
-  ["M6", 105.448, 57.057],
-  ["M6", 105.448, 62.457],
-  ["M6", 105.448, 67.857],
-  ["M6", 105.448, 73.257],
-  ["M6", 105.448, 78.657],
-  ["M6", 105.448, 84.057],
-  ["M6", 105.448, 89.457],
-  ["M6", 105.448, 94.857],
-  ["M6", 105.448, 100.257],
-  ["M6", 105.448, 105.657],
-  ["M6", 105.448, 111.057],
-  ["M6", 105.448, 116.457],
-  ["M6", 105.448, 121.857],
-  ["M6", 105.448, 127.257],
-  ["M6", 105.448, 132.657],
-  ["M6", 105.448, 138.057],
-  ["M6", 105.448, 143.457],
-  ["M6", 105.448, 148.857],
   ["M6", 110.888, 3.057],
   ["M6", 110.888, 8.457],
   ["M6", 110.888, 13.857],
@@ -587,34 +699,6 @@ sources.VDD = [
   ["M6", 154.408, 138.057],
   ["M6", 154.408, 143.457],
   ["M6", 154.408, 148.857],
-  ["M6", 159.848, 3.057],
-  ["M6", 159.848, 8.457],
-  ["M6", 159.848, 13.857],
-  ["M6", 159.848, 19.257],
-  ["M6", 159.848, 24.657],
-  ["M6", 159.848, 30.057],
-  ["M6", 159.848, 35.457],
-  ["M6", 159.848, 40.857],
-  ["M6", 159.848, 46.257],
-  ["M6", 159.848, 51.657],
-  ["M6", 159.848, 57.057],
-  ["M6", 159.848, 62.457],
-  ["M6", 159.848, 67.857],
-  ["M6", 159.848, 73.257],
-  ["M6", 159.848, 78.657],
-  ["M6", 159.848, 84.057],
-  ["M6", 159.848, 89.457],
-  ["M6", 159.848, 94.857],
-  ["M6", 159.848, 100.257],
-  ["M6", 159.848, 105.657],
-  ["M6", 159.848, 111.057],
-  ["M6", 159.848, 116.457],
-  ["M6", 159.848, 121.857],
-  ["M6", 159.848, 127.257],
-  ["M6", 159.848, 132.657],
-  ["M6", 159.848, 138.057],
-  ["M6", 159.848, 143.457],
-  ["M6", 159.848, 148.857],
   ["M6", 165.288, 3.057],
   ["M6", 165.288, 8.457],
   ["M6", 165.288, 13.857],
@@ -813,34 +897,174 @@ sources.VSS = [
   ["M6", 33.640, 137.673],
   ["M6", 33.640, 143.073],
   ["M6", 33.640, 148.473],
-  ["M6", 93.480, 2.673],
-  ["M6", 93.480, 8.073],
-  ["M6", 93.480, 13.473],
-  ["M6", 93.480, 18.873],
-  ["M6", 93.480, 24.273],
-  ["M6", 93.480, 29.673],
-  ["M6", 93.480, 35.073],
-  ["M6", 93.480, 40.473],
-  ["M6", 93.480, 45.873],
-  ["M6", 93.480, 51.273],
-  ["M6", 93.480, 56.673],
-  ["M6", 93.480, 62.073],
-  ["M6", 93.480, 67.473],
-  ["M6", 93.480, 72.873],
-  ["M6", 93.480, 78.273],
-  ["M6", 93.480, 83.673],
-  ["M6", 93.480, 89.073],
-  ["M6", 93.480, 94.473],
-  ["M6", 93.480, 99.873],
-  ["M6", 93.480, 105.273],
-  ["M6", 93.480, 110.673],
-  ["M6", 93.480, 116.073],
-  ["M6", 93.480, 121.473],
-  ["M6", 93.480, 126.873],
-  ["M6", 93.480, 132.273],
-  ["M6", 93.480, 137.673],
-  ["M6", 93.480, 143.073],
-  ["M6", 93.480, 148.473],
+  ["M6", 39.080, 2.673],
+  ["M6", 39.080, 8.073],
+  ["M6", 39.080, 13.473],
+  ["M6", 39.080, 18.873],
+  ["M6", 39.080, 24.273],
+  ["M6", 39.080, 29.673],
+  ["M6", 39.080, 35.073],
+  ["M6", 39.080, 40.473],
+  ["M6", 39.080, 45.873],
+  ["M6", 39.080, 51.273],
+  ["M6", 39.080, 56.673],
+  ["M6", 39.080, 62.073],
+  ["M6", 39.080, 67.473],
+  ["M6", 39.080, 72.873],
+  ["M6", 39.080, 78.273],
+  ["M6", 39.080, 83.673],
+  ["M6", 39.080, 89.073],
+  ["M6", 39.080, 94.473],
+  ["M6", 39.080, 99.873],
+  ["M6", 39.080, 105.273],
+  ["M6", 39.080, 110.673],
+  ["M6", 39.080, 116.073],
+  ["M6", 39.080, 121.473],
+  ["M6", 39.080, 126.873],
+  ["M6", 39.080, 132.273],
+  ["M6", 39.080, 137.673],
+  ["M6", 39.080, 143.073],
+  ["M6", 39.080, 148.473],
+  ["M6", 44.520, 2.673],
+  ["M6", 44.520, 8.073],
+  ["M6", 44.520, 13.473],
+  ["M6", 44.520, 18.873],
+  ["M6", 44.520, 24.273],
+  ["M6", 44.520, 29.673],
+  ["M6", 44.520, 35.073],
+  ["M6", 44.520, 40.473],
+  ["M6", 44.520, 45.873],
+  ["M6", 44.520, 51.273],
+  ["M6", 44.520, 56.673],
+  ["M6", 44.520, 62.073],
+  ["M6", 44.520, 67.473],
+  ["M6", 44.520, 72.873],
+  ["M6", 44.520, 78.273],
+  ["M6", 44.520, 83.673],
+  ["M6", 44.520, 89.073],
+  ["M6", 44.520, 94.473],
+  ["M6", 44.520, 99.873],
+  ["M6", 44.520, 105.273],
+  ["M6", 44.520, 110.673],
+  ["M6", 44.520, 116.073],
+  ["M6", 44.520, 121.473],
+  ["M6", 44.520, 126.873],
+  ["M6", 44.520, 132.273],
+  ["M6", 44.520, 137.673],
+  ["M6", 44.520, 143.073],
+  ["M6", 44.520, 148.473],
+  ["M6", 55.400, 2.673],
+  ["M6", 55.400, 8.073],
+  ["M6", 55.400, 13.473],
+  ["M6", 55.400, 18.873],
+  ["M6", 55.400, 24.273],
+  ["M6", 55.400, 29.673],
+  ["M6", 55.400, 35.073],
+  ["M6", 55.400, 40.473],
+  ["M6", 55.400, 45.873],
+  ["M6", 55.400, 51.273],
+  ["M6", 55.400, 56.673],
+  ["M6", 55.400, 62.073],
+  ["M6", 55.400, 67.473],
+  ["M6", 55.400, 72.873],
+  ["M6", 55.400, 78.273],
+  ["M6", 55.400, 83.673],
+  ["M6", 55.400, 89.073],
+  ["M6", 55.400, 94.473],
+  ["M6", 55.400, 99.873],
+  ["M6", 55.400, 105.273],
+  ["M6", 55.400, 110.673],
+  ["M6", 55.400, 116.073],
+  ["M6", 55.400, 121.473],
+  ["M6", 55.400, 126.873],
+  ["M6", 55.400, 132.273],
+  ["M6", 55.400, 137.673],
+  ["M6", 55.400, 143.073],
+  ["M6", 55.400, 148.473],
+  ["M6", 66.280, 2.673],
+  ["M6", 66.280, 8.073],
+  ["M6", 66.280, 13.473],
+  ["M6", 66.280, 18.873],
+  ["M6", 66.280, 24.273],
+  ["M6", 66.280, 29.673],
+  ["M6", 66.280, 35.073],
+  ["M6", 66.280, 40.473],
+  ["M6", 66.280, 45.873],
+  ["M6", 66.280, 51.273],
+  ["M6", 66.280, 56.673],
+  ["M6", 66.280, 62.073],
+  ["M6", 66.280, 67.473],
+  ["M6", 66.280, 72.873],
+  ["M6", 66.280, 78.273],
+  ["M6", 66.280, 83.673],
+  ["M6", 66.280, 89.073],
+  ["M6", 66.280, 94.473],
+  ["M6", 66.280, 99.873],
+  ["M6", 66.280, 105.273],
+  ["M6", 66.280, 110.673],
+  ["M6", 66.280, 116.073],
+  ["M6", 66.280, 121.473],
+  ["M6", 66.280, 126.873],
+  ["M6", 66.280, 132.273],
+  ["M6", 66.280, 137.673],
+  ["M6", 66.280, 143.073],
+  ["M6", 66.280, 148.473],
+  ["M6", 77.160, 2.673],
+  ["M6", 77.160, 8.073],
+  ["M6", 77.160, 13.473],
+  ["M6", 77.160, 18.873],
+  ["M6", 77.160, 24.273],
+  ["M6", 77.160, 29.673],
+  ["M6", 77.160, 35.073],
+  ["M6", 77.160, 40.473],
+  ["M6", 77.160, 45.873],
+  ["M6", 77.160, 51.273],
+  ["M6", 77.160, 56.673],
+  ["M6", 77.160, 62.073],
+  ["M6", 77.160, 67.473],
+  ["M6", 77.160, 72.873],
+  ["M6", 77.160, 78.273],
+  ["M6", 77.160, 83.673],
+  ["M6", 77.160, 89.073],
+  ["M6", 77.160, 94.473],
+  ["M6", 77.160, 99.873],
+  ["M6", 77.160, 105.273],
+  ["M6", 77.160, 110.673],
+  ["M6", 77.160, 116.073],
+  ["M6", 77.160, 121.473],
+  ["M6", 77.160, 126.873],
+  ["M6", 77.160, 132.273],
+  ["M6", 77.160, 137.673],
+  ["M6", 77.160, 143.073],
+  ["M6", 77.160, 148.473],
+  ["M6", 88.040, 2.673],
+  ["M6", 88.040, 8.073],
+  ["M6", 88.040, 13.473],
+  ["M6", 88.040, 18.873],
+  ["M6", 88.040, 24.273],
+  ["M6", 88.040, 29.673],
+  ["M6", 88.040, 35.073],
+  ["M6", 88.040, 40.473],
+  ["M6", 88.040, 45.873],
+  ["M6", 88.040, 51.273],
+  ["M6", 88.040, 56.673],
+  ["M6", 88.040, 62.073],
+  ["M6", 88.040, 67.473],
+  ["M6", 88.040, 72.873],
+  ["M6", 88.040, 78.273],
+  ["M6", 88.040, 83.673],
+  ["M6", 88.040, 89.073],
+  ["M6", 88.040, 94.473],
+  ["M6", 88.040, 99.873],
+  ["M6", 88.040, 105.273],
+  ["M6", 88.040, 110.673],
+  ["M6", 88.040, 116.073],
+  ["M6", 88.040, 121.473],
+  ["M6", 88.040, 126.873],
+  ["M6", 88.040, 132.273],
+  ["M6", 88.040, 137.673],
+  ["M6", 88.040, 143.073],
+  ["M6", 88.040, 148.473],
   ["M6", 98.920, 2.673],
   ["M6", 98.920, 8.073],
   ["M6", 98.920, 13.473],
@@ -869,34 +1093,6 @@ sources.VSS = [
   ["M6", 98.920, 137.673],
   ["M6", 98.920, 143.073],
   ["M6", 98.920, 148.473],
-  ["M6", 104.360, 2.673],
-  ["M6", 104.360, 8.073],
-  ["M6", 104.360, 13.473],
-  ["M6", 104.360, 18.873],
-  ["M6", 104.360, 24.273],
-  ["M6", 104.360, 29.673],
-  ["M6", 104.360, 35.073],
-  ["M6", 104.360, 40.473],
-  ["M6", 104.360, 45.873],
-  ["M6", 104.360, 51.273],
-  ["M6", 104.360, 56.673],
-  ["M6", 104.360, 62.073],
-  ["M6", 104.360, 67.473],
-  ["M6", 104.360, 72.873],
-  ["M6", 104.360, 78.273],
-  ["M6", 104.360, 83.673],
-  ["M6", 104.360, 89.073],
-  ["M6", 104.360, 94.473],
-  ["M6", 104.360, 99.873],
-  ["M6", 104.360, 105.273],
-  ["M6", 104.360, 110.673],
-  ["M6", 104.360, 116.073],
-  ["M6", 104.360, 121.473],
-  ["M6", 104.360, 126.873],
-  ["M6", 104.360, 132.273],
-  ["M6", 104.360, 137.673],
-  ["M6", 104.360, 143.073],
-  ["M6", 104.360, 148.473],
   ["M6", 109.800, 2.673],
   ["M6", 109.800, 8.073],
   ["M6", 109.800, 13.473],
@@ -1148,61 +1344,5 @@ sources.VSS = [
   ["M6", 153.320, 132.273],
   ["M6", 153.320, 137.673],
   ["M6", 153.320, 143.073],
-  ["M6", 153.320, 148.473],
-  ["M6", 158.760, 2.673],
-  ["M6", 158.760, 8.073],
-  ["M6", 158.760, 13.473],
-  ["M6", 158.760, 18.873],
-  ["M6", 158.760, 24.273],
-  ["M6", 158.760, 29.673],
-  ["M6", 158.760, 35.073],
-  ["M6", 158.760, 40.473],
-  ["M6", 158.760, 45.873],
-  ["M6", 158.760, 51.273],
-  ["M6", 158.760, 56.673],
-  ["M6", 158.760, 62.073],
-  ["M6", 158.760, 67.473],
-  ["M6", 158.760, 72.873],
-  ["M6", 158.760, 78.273],
-  ["M6", 158.760, 83.673],
-  ["M6", 158.760, 89.073],
-  ["M6", 158.760, 94.473],
-  ["M6", 158.760, 99.873],
-  ["M6", 158.760, 105.273],
-  ["M6", 158.760, 110.673],
-  ["M6", 158.760, 116.073],
-  ["M6", 158.760, 121.473],
-  ["M6", 158.760, 126.873],
-  ["M6", 158.760, 132.273],
-  ["M6", 158.760, 137.673],
-  ["M6", 158.760, 143.073],
-  ["M6", 158.760, 148.473],
-  ["M6", 164.200, 2.673],
-  ["M6", 164.200, 8.073],
-  ["M6", 164.200, 13.473],
-  ["M6", 164.200, 18.873],
-  ["M6", 164.200, 24.273],
-  ["M6", 164.200, 29.673],
-  ["M6", 164.200, 35.073],
-  ["M6", 164.200, 40.473],
-  ["M6", 164.200, 45.873],
-  ["M6", 164.200, 51.273],
-  ["M6", 164.200, 56.673],
-  ["M6", 164.200, 62.073],
-  ["M6", 164.200, 67.473],
-  ["M6", 164.200, 72.873],
-  ["M6", 164.200, 78.273],
-  ["M6", 164.200, 83.673],
-  ["M6", 164.200, 89.073],
-  ["M6", 164.200, 94.473],
-  ["M6", 164.200, 99.873],
-  ["M6", 164.200, 105.273],
-  ["M6", 164.200, 110.673],
-  ["M6", 164.200, 116.073],
-  ["M6", 164.200, 121.473],
-  ["M6", 164.200, 126.873],
-  ["M6", 164.200, 132.273],
-  ["M6", 164.200, 137.673],
-  ["M6", 164.200, 143.073],
-  ["M6", 164.200, 148.473]
+  ["M6", 153.320, 148.473]
 ]

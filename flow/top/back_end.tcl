@@ -36,7 +36,10 @@ set hold_buffer BUFx2_ASAP7_75t_R
 set repair_vts {L R SL}
 
 # Routing
-set routing_adjustment 0.25
+# No track reserve on M2 to M6: at 0.25 the router derates M6 by a third
+# over the band and spine, the only places where the top uses those layers,
+# and cycles on the clock trunk's wide nets without reaching zero overflow.
+set routing_adjustment 0
 set overflow_limit 0
 set setup_limit_ps -50
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -35,7 +35,7 @@ set slice_keepout 1.08
 set channel_keepout 6.0
 set corridor_min_width 26.0
 set corridor_fill 0.6
-set edge_passage 3.008
+set scan_corridor_margin 1.0
 set pin_clearance 1.0
 set foot_prefix u_base
 set spine_prefix u_spine
@@ -52,10 +52,15 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.544 -pitch 5.44 -offset 1.0}
+set m7_wide_spacing 0.072
 set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
 set m9_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
+
+# Keep every second pair of M7 straps inside a corridor, so that the
+# slice below keeps its feed there and most tracks stay free for signals
+set corridor_strap_step 2
 set bump_pitch 50.0
 set pad_size 16.0
 

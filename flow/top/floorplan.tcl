@@ -77,10 +77,9 @@ set spine_bottom [expr {$band + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
 # Reserve the M7 corridors and block M7 over the rest of the south row.
-# The floorplan keeps each corridor on its slice for the later stages. A
-# narrow passage stays open along the die's east and west edges, where a
-# slice's far pins have no channel beside them: the global router does not
-# search the 70 um west to the corridor for them.
+# Each south-row slice gets a column corridor for its column stage's buses
+# and a scan corridor over its chain ends. The floorplan keeps both on the
+# slice for the later stages.
 source flow/top/corridors.tcl
 foreach corridor $corridors {
     lassign $corridor name low high bottom top nets
@@ -88,9 +87,16 @@ foreach corridor $corridors {
     set box [$inst getBBox]
     set left [ord::dbu_to_microns [$box xMin]]
     set right [ord::dbu_to_microns [$box xMax]]
-    if {$left <= 0.0} { set left [expr {$left + $edge_passage}] }
-    if {$right >= $die_width} { set right [expr {$right - $edge_passage}] }
-    foreach {x1 x2} [list $left $low $high $right] {
+    set edges [list $left $low $high $right]
+    set scan [lsearch -inline -index 0 $scan_corridors $name]
+    if {$scan ne ""} {
+        lassign $scan - scan_low scan_high
+        set edges [list $left $low $high $scan_low $scan_high $right]
+        odb::dbStringProperty_create $inst scan_corridor [list $scan_low $scan_high $bottom $top]
+        puts [format "floorplan: %-12s M7 scan corridor x %.3f to %.3f um, %d tracks for %d nets" \
+            $name $scan_low $scan_high [expr {round(($scan_high - $scan_low) / $m7_pitch)}] [lindex $scan 5]]
+    }
+    foreach {x1 x2} $edges {
         if {$x2 - $x1 < $m7_pitch} continue
         odb::dbObstruction_create $block $m7 {*}[lmap value [list $x1 $bottom $x2 $top] {ord::microns_to_dbu $value}]
     }
@@ -182,7 +188,7 @@ puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "channel_um %.3f" [expr {$column_pitch - $slice_width}]]
 puts $report [format "spine_um %.3f" $spine]
 puts $report [format "band_um %.3f" $band]
-foreach corridor $corridors {
+foreach corridor [concat $corridors $scan_corridors] {
     puts $report [format "corridor %s %.3f %.3f %.3f %.3f %d" {*}$corridor]
 }
 close $report

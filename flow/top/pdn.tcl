@@ -12,8 +12,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lift the routing blockages while the grid is built, because pdngen cuts
-# its straps and vias at every blockage, and keep only the corridors clear.
-# The M7 straps then cover the south row outside the corridors.
+# its straps and vias at every blockage. The M7 straps then cover the south
+# row, and inside each corridor only every few strap pairs are kept: a
+# blockage covers the corridor but for a window around each kept pair.
 set m7 [[ord::get_db_tech] findLayer M7]
 set blockages {}
 foreach obstruction [$block getObstructions] {
@@ -21,15 +22,35 @@ foreach obstruction [$block getObstructions] {
     lappend blockages [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     odb::dbObstruction_destroy $obstruction
 }
+set strap_width [dict get $m7_strap -width]
+set strap_pitch [dict get $m7_strap -pitch]
+set pair_left [expr {[dict get $m7_strap -offset] - $strap_width / 2}]
+set pair_width [expr {2 * $strap_width + [dict get $m7_strap -spacing]}]
+set window_margin 0.2
+set corridors {}
 set keepouts {}
 foreach inst [$block getInsts] {
-    set corridor [odb::dbStringProperty_find $inst corridor]
-    if {$corridor eq "NULL"} continue
-    lassign [$corridor getValue] low high bottom top
-    lappend keepouts [odb::dbObstruction_create $block $m7 \
-        [ord::microns_to_dbu $low] 0 [ord::microns_to_dbu $high] [ord::microns_to_dbu $top]]
+    foreach property {corridor scan_corridor} {
+        set corridor [odb::dbStringProperty_find $inst $property]
+        if {$corridor eq "NULL"} continue
+        lassign [$corridor getValue] low high bottom top
+        lappend corridors [list [$inst getName] $property $low $high $bottom $top]
+        set edges [list $low]
+        set first [expr {int(ceil(($low + $window_margin - $pair_left) / $strap_pitch))}]
+        for {set i $first} {$pair_left + $i * $strap_pitch + $pair_width + $window_margin <= $high} {incr i} {
+            if {$i % $corridor_strap_step} continue
+            set x [expr {$pair_left + $i * $strap_pitch}]
+            lappend edges [expr {$x - $window_margin}] [expr {$x + $pair_width + $window_margin}]
+        }
+        lappend edges $high
+        foreach {x1 x2} $edges {
+            if {$x2 - $x1 < 0.01} continue
+            lappend keepouts [odb::dbObstruction_create $block $m7 \
+                [ord::microns_to_dbu $x1] 0 [ord::microns_to_dbu $x2] [ord::microns_to_dbu $top]]
+        }
+    }
 }
-puts "pdn: [llength $keepouts] corridors kept clear of M7 straps"
+puts "pdn: [llength $corridors] corridors, M7 straps kept in every $corridor_strap_step pairs there"
 
 # Grid of the top's own areas, up to M9 over the whole die
 define_pdn_grid -name top -voltage_domains CORE
@@ -61,6 +82,43 @@ pdngen
 # Restore the blockages
 foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 foreach blockage $blockages { odb::dbObstruction_create $block {*}$blockage }
+
+# Count the M7 tracks that the straps take in each corridor, with the wide
+# spacing on both sides, and the V6 cuts onto the slice there
+set clearance [expr {$m7_wide_spacing + [ord::dbu_to_microns [$m7 getWidth]] / 2}]
+set m7_pitch [ord::dbu_to_microns [$m7 getPitch]]
+foreach corridor $corridors {
+    lassign $corridor name property low high bottom top
+    set taken {}
+    set pairs 0
+    set cuts 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                set x1 [ord::dbu_to_microns [$wire xMin]]
+                set x2 [ord::dbu_to_microns [$wire xMax]]
+                set y1 [ord::dbu_to_microns [$wire yMin]]
+                set y2 [ord::dbu_to_microns [$wire yMax]]
+                if {$x2 <= $low || $x1 >= $high || $y2 <= $bottom || $y1 >= $top} continue
+                if {[$wire isVia]} {
+                    set via [$wire getBlockVia]
+                    if {$via eq "NULL"} { set via [$wire getTechVia] }
+                    if {[[$via getBottomLayer] getName] eq "M6"} { incr cuts }
+                    continue
+                }
+                if {[$wire getTechLayer] ne $m7} continue
+                if {$net eq "VDD"} { incr pairs }
+                for {set k [expr {int(ceil(($x1 - $clearance - 0.016) / $m7_pitch))}]} \
+                    {0.016 + $k * $m7_pitch < $x2 + $clearance} {incr k} {
+                    set track [expr {0.016 + $k * $m7_pitch}]
+                    if {$track > $low && $track < $high} { dict set taken $k 1 }
+                }
+            }
+        }
+    }
+    puts [format "pdn: %-12s %-13s x %.3f to %.3f um, %d tracks, %d strap pairs take %d, %d V6 arrays" \
+        $name $property $low $high [expr {round(($high - $low) / $m7_pitch)}] $pairs [dict size $taken] $cuts]
+}
 
 # Replace the edge pins that pdngen adds with the bump pads: bumps stand on
 # a 50 um grid centred on the die, VDD and VSS as a checkerboard, and each

@@ -16,9 +16,11 @@ source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use [get_lib_cells $dont_use_cells]
 
-# Place timing-driven
+# Place timing-driven. The timing-driven passes only weight nets and undo
+# their buffering: kept, the second pass adds about 5,000 buffers to a
+# placement already at overflow 0.2, and the placer then diverges.
 puts "place: [llength [get_cells *]] instances"
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 estimate_parasitics -placement
 puts "place: global placement done"
 report_worst_slack -max -digits 1
@@ -133,13 +135,16 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # Estimate congestion by global routing, with a bounded number of rip-up
-# rounds: the figure is an estimate, and a congested run would take hours
+# rounds: the figure is an estimate, and a congested run would take hours.
+# The router writes no report without overflow, so an empty one stands in.
 source flow/top/global_router.tcl
 set_global_router 0 $min_routing_layer-$max_routing_layer
+file delete -force $report_dir/place_congestion.rpt
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations $congestion_iterations -verbose \
     -congestion_report_file $report_dir/place_congestion.rpt
 set routing [utl::teeStringEnd]
+if {![file exists $report_dir/place_congestion.rpt]} { close [open $report_dir/place_congestion.rpt w] }
 estimate_parasitics -global_routing
 set overflow -1
 foreach {line count} [regexp -all -line -inline {^Total\s.*\s(\d+)\s*$} $routing] { set overflow $count }
@@ -149,8 +154,12 @@ puts $summary [format "global_route_overflow %d" $overflow]
 # and outside them
 set corridors {}
 foreach inst [$block getInsts] {
-    set corridor [odb::dbStringProperty_find $inst corridor]
-    if {$corridor ne "NULL"} { lappend corridors [list [$inst getName] {*}[$corridor getValue]] }
+    foreach property {corridor scan_corridor} {
+        set corridor [odb::dbStringProperty_find $inst $property]
+        if {$corridor eq "NULL"} continue
+        set name [expr {$property eq "corridor" ? [$inst getName] : "[$inst getName]/scan"}]
+        lappend corridors [list $name {*}[$corridor getValue]]
+    }
 }
 set south_bottom [lindex $corridors 0 3]
 set south_top [lindex $corridors 0 4]
