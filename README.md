@@ -41,7 +41,7 @@ are estimates.
 | Partition utilization | 53% | 50.0% routed | sign-off |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um | top floorplan |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top not routed | runs/slice_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 2.12% VDD, 2.06% VSS at a south-row slice; 0.61% with straps across the corridor; top not analysed | runs/slice_route.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS with M7 straps kept in the corridors (power and IR checks alone), 2.12% before; top not analysed | runs/top_route.rst, runs/slice_route.rst |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
@@ -62,16 +62,12 @@ route. Every open item is listed in `signoff/pending` with its figure.
 
 Open items:
 
-- Static IR drop of a south-row slice is 2.12% against 0.8%, because the
-  top's M7 corridor for the column buses leaves 53 um of the slice without
-  straps. Keeping some M7 straps in each corridor, or widening the slice's
-  M6 straps there, would fix it, and each needs its stage rerun.
-- Global routing of the top leaves seven nets at the east end of
-  `u_slice_3`, 70 um from its corridor. Each corridor is centred on the load
-  and result buses, while the slice spreads about 150 further pins along its
-  spine edge. The next floorplan should centre the corridors on all of a
-  slice's pins. A placement with the slice views of the last ECO did not
-  converge, for a reason not yet found.
+- The slice's whole sign-off run predates the M7 straps kept in the
+  corridors. On the new feed points its power and IR checks pass (0.67% and
+  0.56% against 0.8%), but a whole run with `--record` is still to come.
+- The top global-routes with zero overflow (route run 6) but misses setup by
+  21.1 ps there, and its global placement with the column fences diverges
+  and falls back to an earlier snapshot, for a reason not yet found.
 - The top has no detailed routing, GDS, IR analysis, gate-level simulation
   or whole sign-off run yet, and flat timing has run only as a smoke test.
 - The top's synthesis does not keep register names, so the crossing entry
