@@ -158,8 +158,12 @@ come from ``python3 model/gather_model.py``.
        500 wires once scan, BIST, performance and both result links are
        counted, which is 32 um of M7 tracks at full use.
      - Medium
-     - The corridor is reserved at 40.1 um, which is about 80% track use.
-     - Top global route without overflow in the corridors
+     - Each south-row slice has a column corridor sized at 60% track use
+       plus the M7 strap pairs kept in it (59.0 um, 922 tracks for 466 nets)
+       and centred on the pins of its nets, and a scan corridor of 120 tracks
+       over the chain ends (spec, section M7 corridors).
+     - Top global route without overflow in the corridors (route run 6: zero
+       overflow)
    * - 17
      - A slice is ready when its tlast beat is accepted at the port, while the
        last words are still in the skid buffer and column registers. A

@@ -484,8 +484,24 @@ Total                            496
 
 The slice's busy and pass-end outputs are left open at the top, because the
 merge takes the end of a pass from the result stream and the pass queue keeps
-its own busy flags. The 496 wires take 32 um of M7 at its 64 nm pitch. The corridor is reserved
-at 40.1 um over each south-row slice, which is about 80% track use. Horizontal top wiring stays in the south band and the spine.
+its own busy flags. The 496 wires take 32 um of M7 at its 64 nm pitch.
+
+Each south-row slice has two reserved M7 corridors, set by the floorplan from
+the slice's pins:
+
+* The column corridor carries the nets that reach only this column's two
+  slices. It is sized for those nets at 60% track use, plus the M7 strap
+  pairs kept inside it, and centred on the mean position of their pins. It
+  is 59.0 um wide (922 tracks for 466 nets).
+* The scan corridor carries the 32 nets that run straight from a slice pin
+  to a top port (the chain ends), which have no column register in the
+  spine to turn along. It spans their pins with a margin and is 7.7 um wide
+  (120 tracks).
+
+Every second pair of M7 power straps stays inside a column corridor, so the
+slice below it keeps a feed point every 10.88 um; the straps take their
+tracks out of the corridor's width. Horizontal top wiring stays in the south
+band and the spine.
 
 Timing across the slice boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -516,9 +532,10 @@ Power grid and IR drop
 The slice grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
 are the M6 straps. The top has the same lower grid in its own areas and M8 and
 M9 over the whole die. It reaches the slices' M6 pins through V6, M7 and V7 via
-stacks placed outside the M7 corridors. Supply bumps stand on a 50 um grid over
-the die with VDD and VSS in a checkerboard, 72 bumps on the 610 x 305 um die,
-36 for each net.
+stacks on M7 strap pairs: outside the M7 corridors, and every second pair inside
+them (section M7 corridors). Supply bumps stand on a 50 um grid over the die
+with VDD and VSS in a checkerboard, 98 bumps (14 x 7) on the 712 x 356 um die,
+49 for each net.
 
 The specification's limit is a static drop of 3% per rail at 1.25 times the
 power-virus power, for both levels together. Static drop is linear in current,
