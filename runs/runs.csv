@@ -23,3 +23,6 @@ hsd_top route 4,cts,8.4,0.0,6.1,,,
 hsd_top route 6,place,-357.3,-3477.9,-71.3,0,,4638.3
 hsd_top route 6,cts,-19.3,-19.3,5.1,,,
 hsd_top route 6,global_route,-21.1,-41.5,10.0,0,,
+hsd_top route 7,place,-449.7,-5367.3,-72.1,0,,4637.3
+hsd_top route 7,cts,9.3,0.0,4.9,,,
+hsd_top route 7,global_route,-48.9,-343.1,10.0,0,,

@@ -26,6 +26,11 @@ puts "synth: kept modules: [tee -q -s result.string select -list-mod A:keep_hier
 synth -top $design -flatten -booth -noabc
 opt -purge
 
+# Name each flop after the net it drives, bit by bit, so that sign-off can match
+# registers by name (crossing entries, equivalence points)
+splitnets
+yosys rename -wire -suffix _reg t:*DFF*
+
 # Map flops, the asynchronous ones included
 set dont_use_args {}
 foreach cell $dont_use_cells { lappend dont_use_args -dont_use $cell }
