@@ -1159,6 +1159,16 @@
     end
     note("rst_n inside a pass checked");
 
+    // Search on the register values that rst_n left
+    // GEOMETRY was the last write before the pulse, but rst_n returns it to 0, so every member must
+    // return an empty list without counting a candidate or reading a bank.
+    clear_perf();
+    start_pass(8'hFF);
+    wait_passes();
+    check_perf("search before any write after rst_n");
+    check_status(8'hFF, 8'h00, 0, "search before any write after rst_n");
+    note("search on reset values checked");
+
     // Search again after the pulses
     reg_write(REG_GEOMETRY, 32'h0000_3F01);
     for (int stage = 0; stage < 4; stage++) begin
