@@ -206,6 +206,16 @@ along the M6 straps. In the picture of the south-row case below, pale yellow
 is under a sixth of the worst drop and dark red the worst 14.9 mV, in 2 um
 bins of cell pins. The banks are white.
 
+.. image:: hsd_slice_ir_first.png
+
+With every second M7 strap pair kept inside the top's corridors (commit
+``3ba5171``), the feed points come every 10.88 um across the corridor band as
+well (672 VDD and 616 VSS points). The whole sign-off run on them, on the same
+ECO 2 database, reads 0.67% (4.72 mV) on VDD and 0.56% on VSS, and passes
+the ir check. The worst drop moved to (64, 148) um, at the north edge by the
+west bank column. The picture below is that run's VDD map, in the same
+shading, with 4.72 mV as its darkest red.
+
 .. image:: hsd_slice_ir.png
 
 Run times
@@ -224,18 +234,45 @@ views (LEF, SS, FF, TT)        17 s + 3 x 50 s
 sign-off, every check          25 min
 ============================== =========
 
+Whole sign-off run with the corridor straps
+-------------------------------------------
+
+``signoff run signoff/hsd_slice.toml -j 4`` on the ECO 2 database, with the
+feed points of the corridor straps and the bench of commit ``c9ba2e1``,
+ended in ``SIGNOFF PASS hsd_slice`` (28 checks passed, 62 minutes). A run
+with ``--record`` just before it wrote ``runs/signoff.csv`` and failed only
+the record check, which asked for its pending row to be removed.
+
+======================= ============================================
+Check                   Result
+======================= ============================================
+slack                   54 of 54; setup +29.4 ps, hold +9.1 ps
+ir                      2 of 2; 0.67% VDD, 0.56% VSS (limit 0.8%)
+drc                     3 of 3; 55 of the die's 272 windows
+mutants                 2 of 2; 29 of 30 and 19 of 20
+coverage                3 of 3
+gatesim                 24 of 24, the BIST run included
+equiv, rtl, lvs         pass
+frozen, antenna,        not applicable: nothing is frozen yet, the
+rebuilt, levels, goals, kit has no antenna rules, and the slice has
+faults                  no hardened block, goal or fault list
+======================= ============================================
+
+Two mutants survive. Mutant 6 inverts the test enable of bank 7's clock
+gate, which then clocks the bank all the time in functional mode: the bank
+does nothing on an edge without chip enable, so only power shows it, and the
+bench may not reach inside the design to watch the gated clock. Mutant 102
+stops ``start`` clearing lane 0's bin counter, which no sequence that the
+specification allows can reach: a lane always ends its walk with the counter
+at 0, a BIST start lets the members finish their search, a core reset clears
+the counter, and a slice takes a start only when idle.
+
 Open items
 ----------
 
-- Static IR drop fails at the south-row slices: 2.12% on VDD and 2.06% on VSS
-  against 0.8%. Either the top keeps some M7 straps inside each corridor, or
-  the slice's M6 straps across the corridor band are made wider (M6 carries
-  16.9% of its tracks). Each needs its own stage rerun: the top's power grid,
-  or the slice from its power grid onwards.
 - The virus run reports ``bank_access_pct`` 44.5, well short of every bank
   every cycle. Bank power does not depend on it, since a bank is charged by
   its clock, but the logic power and its drop may be low.
-- ``signoff run --record`` has not been run, so ``record`` stays open.
 - DRC ran on 55 of the die's 272 windows. The other windows were not checked
   in this run.
 - The flow sets a false path from ``bist_en`` in every stage, so the ECO, not
