@@ -159,8 +159,8 @@ $(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
 $(SLICE)/views/hsd_slice_ss.lib $(SLICE)/views/hsd_slice_tt.lib $(SLICE)/views/hsd_slice_ff.lib: $(SLICE)/views/hsd_slice.lef
 
 # Routed picture from the GDS
-runs/hsd_slice_route.png: $(SLICE)/final.gds flow/slice/route_image.py
-	$(PYTHON_EXE) flow/slice/route_image.py $< $@ 480
+runs/hsd_slice_route.png: $(SLICE)/final.gds flow/common/route_image.py
+	$(PYTHON_EXE) flow/common/route_image.py $< $@ 480 M3,M4,M5,M6
 
 # IR drop picture from the last whole sign-off run, VDD at the typical corner's 0.7 V
 runs/hsd_slice_ir.png: build/signoff/hsd_slice/ir/VDD.voltage.csv flow/common/ir_image.py

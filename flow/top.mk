@@ -75,6 +75,9 @@ $(TOP)/global_route.hash: $(TOP)/cts.odb FORCE
 	  $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/route.hash: $(TOP)/global_route.odb FORCE
 	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+$(TOP)/eco.hash: $(TOP)/route.odb FORCE
+	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_list.tcl flow/top/global_router.tcl \
+	  $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
 	$(call input_hash,$(TOP)/final.def flow/top/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_GDS),$(TOP_SLICE_GDS))
 
@@ -132,9 +135,16 @@ $(TOP)/global_route.odb: $(TOP)/global_route.hash | $(TOP_KIT_LIBS)
 	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/global_route.log flow/top/global_route.tcl > /dev/null
 	@cat $(TOP)/reports/global_route_summary.txt
 
-$(TOP)/final.odb: $(TOP)/route.hash | $(TOP_KIT_LIBS)
+$(TOP)/route.odb: $(TOP)/route.hash | $(TOP_KIT_LIBS)
 	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/route.log flow/top/route.tcl > /dev/null
 	@cat $(TOP)/reports/route_summary.txt
+
+$(TOP)/route.spef: $(TOP)/route.odb
+
+# Timing ECO on the routed database; it writes the hand-off layout, netlist and parasitics
+$(TOP)/final.odb: $(TOP)/eco.hash | $(TOP_KIT_LIBS)
+	$(TOP_RUN) $(TOP_OPENROAD) -log $(TOP_LOGS)/eco.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP)/reports/eco_summary.txt
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
@@ -147,8 +157,12 @@ $(TOP)/final.gds: $(TOP)/gds.hash
 	  "$(TOP_GDS_LEFS)" "$(GDS_CELLS)" hsd_slice $(SLICE)/final.gds fakeram_256x64 > $(TOP_LOGS)/gds.log 2>&1
 	@grep "^gds:" $(TOP_LOGS)/gds.log
 
-$(TOP)/route.png: $(TOP)/final.gds flow/top/route_image.py
-	$(PYTHON_EXE) flow/top/route_image.py $(TOP)/final.gds $@ 800
+runs/hsd_top_route.png: $(TOP)/final.gds flow/common/route_image.py
+	$(PYTHON_EXE) flow/common/route_image.py $(TOP)/final.gds $@ 800 M2,M3,M4,M5,M6,M7 hsd_slice
+
+# IR map of the top's sign-off run
+runs/hsd_top_ir.png: build/signoff/hsd_top/ir/VDD.voltage.csv flow/common/ir_image.py
+	$(PYTHON_EXE) flow/common/ir_image.py $< 0.7 $@ 800
 
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/pdn.odb
@@ -158,8 +172,10 @@ views-top: $(TOP)/views/hsd_slice.lef
 scan-top: $(TOP)/scan.odb
 cts-top: $(TOP)/cts.odb
 global-route-top: $(TOP)/global_route.odb
-route-top: $(TOP)/final.odb
-gds-top: $(TOP)/final.gds $(TOP)/route.png
+route-top: $(TOP)/route.odb
+eco-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds runs/hsd_top_route.png
+ir-image-top: runs/hsd_top_ir.png
 
 # Channel widths between the slices, on the placed top and on a bad case
 check-channels: $(TOP)/place.odb
@@ -180,5 +196,5 @@ early-top: $(TOP)/place.odb
 clean-top:
 	rm -rf $(TOP)
 
-.PHONY: synth-top floorplan-top place-top bumps-top views-top scan-top cts-top global-route-top route-top \
+.PHONY: synth-top floorplan-top place-top bumps-top views-top scan-top cts-top global-route-top route-top eco-top ir-image-top \
   gds-top check-channels check-channels-bad early-top clean-top

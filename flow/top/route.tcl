@@ -4,7 +4,8 @@ source flow/common/kit.tcl
 source flow/top/config.tcl
 source flow/top/back_end.tcl
 source flow/top/corners.tcl
-set_thread_count $thread_count
+# Detailed routing takes most of the run: it gets 8 threads, pinned so that it repeats
+set_thread_count 8
 read_db $build_dir/global_route.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -33,23 +34,22 @@ check_placement -verbose
 puts "route: rows filled"
 
 # Write the layout before extraction, which drops the router's patches
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/final.v
-puts "route: wrote $build_dir/final.odb, final.def and final.v"
+# The ECO stage reads this database and writes the hand-off (final.*).
+write_db $build_dir/route.odb
+puts "route: wrote $build_dir/route.odb"
 
 # Extract parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-puts "route: wrote $build_dir/final.spef"
+write_spef $build_dir/route.spef
+puts "route: wrote $build_dir/route.spef"
 
 # Read both corners with the extracted parasitics
 read_corners $repair_vts
 set ::clock_tree_built 1
 read_sdc $sdc_file
 free_mode_selects $mode_selects $reset_ports
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
 
 # Report timing, the clock tree and cells
 set summary [open $report_dir/route_summary.txt w]

@@ -1,0 +1,181 @@
+# Top timing ECO on the routed database
+
+source flow/common/kit.tcl
+source flow/top/config.tcl
+source flow/top/back_end.tcl
+source flow/top/corners.tcl
+source flow/top/global_router.tcl
+source flow/top/eco_list.tcl
+set_thread_count $thread_count
+read_db $build_dir/route.odb
+read_corners $repair_vts
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_mode_selects $mode_selects $reset_ports
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
+
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+set summary [open $report_dir/eco_summary.txt w]
+puts $summary "# before"
+report_corners eco $summary
+
+# Wire models and cells for repair
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# Note every cell and where it stands
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Open the routing for changes, with the global router's model of the top (M8 blocked,
+# M7 kept whole over the slices)
+remove_fillers
+set_global_router $routing_adjustment $clock_layers
+global_route -start_incremental
+
+# Move the listed loads onto an equal net nearer them
+# Repair buffers a high-fanout net as a chain in placement order, so a load next to the
+# net's root can hang at the end of a chain that runs hundreds of microns away and back.
+# The new net must be the same signal: both must lead back through buffers to one driver.
+proc buffer_root {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set reconnected {}
+foreach fix $eco_reconnect {
+  lassign $fix pin net_name
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} { error "eco: no instance for $pin" }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  set old_net [$iterm getNet]
+  set new_net [$block findNet $net_name]
+  if {$new_net eq "NULL"} { error "eco: no net $net_name" }
+  if {[[buffer_root $old_net] getName] ne [[buffer_root $new_net] getName]} {
+    error "eco: [$old_net getName] and $net_name are not the same signal"
+  }
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend reconnected $old_net $new_net
+  puts "eco: $pin moved from [$old_net getName] to $net_name"
+}
+
+# Buffer the listed hold endpoints
+set index 0
+foreach fix $eco_hold_buffers {
+  lassign $fix pin cell
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name eco_hold$index -net_name eco_hold_net$index
+  incr index
+}
+puts "eco: $index listed hold buffers"
+
+# Repair setup, then hold with setup kept
+if {"setup" in $eco_repairs} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  puts "eco: repaired setup"
+}
+if {"hold" in $eco_repairs} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  puts "eco: repaired hold"
+}
+
+# Place only new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# Unroute the nets of changed cells
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+  }
+}
+foreach net $reconnected { dict set nets [$net getName] $net }
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $nets] nets to route again"
+
+# Route the changes on M2 to M7
+# The router can stop with pins that have no access point (DRT-1231) on nets that kept their
+# wires. Those nets lose their wires too, and the router runs again.
+# With nothing changed, the routed wires stand as they are and the router does not run.
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+clear_global_router $clock_layers
+set violations 0
+for {set attempt 1} {[dict size $nets]} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+  set routing [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$routing\n$message"]
+  if {![llength $pins] || $attempt == 3} { error "eco: detailed routing failed: $message" }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: unrouted [$net getName], since $pin had no access point"
+  }
+}
+if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
+puts "eco: $violations violations left by the router"
+
+# Check antennas on the rerouted nets
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+puts "eco: $antenna_nets nets break an antenna rule"
+if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations" }
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Write the hand-off layout before extraction
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $filler_cells $tap_cell] $build_dir/final.v
+puts "eco: wrote $build_dir/final.odb, final.def and final.v"
+
+# Extract and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
+puts $summary "# after"
+puts $summary "cells_changed [llength $changed]"
+puts $summary "nets_rerouted [dict size $nets]"
+puts $summary "router_violations $violations"
+puts $summary "antenna_nets $antenna_nets"
+report_corners eco $summary
+close $summary
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.txt
+report_checks -path_delay max -scenes ss -group_path_count 100 -format end -digits 1 >> $report_dir/eco_setup.txt
+report_checks -path_delay min -scenes {ss ff} -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $report_dir/eco_hold.txt
+puts "eco: summary in $report_dir/eco_summary.txt"
