@@ -655,3 +655,15 @@ cycle, so that all 64 bank clocks run, and it prints bank_access_pct, which is
 PERF_ACCESS as a percentage of 64 x PERF_CYCLES. With tiles of the workload
 shape the model expects about 20%, from seven gathering slices at 15% and one
 loading slice at 50%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2ccbf3d``, the last change to ``rtl/`` (a BIST
+start aborts the queued passes, design review row 24). The slice has gone
+through scan, its clock tree and routing on it and passes its whole sign-off
+run, the top has its scan chains, clock tree and global routing, and line and
+branch coverage are 100% and 99.8% at the top and 99.6% and 99.0% in the
+slice, against 90%. From here on an RTL change needs a
+reason from a report, a review row or a failing test, and the commit that
+makes it names that reason.

@@ -398,3 +398,147 @@ What failed or is open after route run 6
   top's own IR drop has not been analysed.
 * The band under each column corridor now has an M7 strap pair every
   10.88 um in place of none, which the top's IR analysis must judge.
+
+Route run 7: register names and the first detailed route
+--------------------------------------------------------
+
+Route run 7 rebuilt the top from synthesis, which now names each flop after
+the net it drives, bit by bit (``splitnets`` and ``rename -wire`` ahead of
+``dfflibmap`` in ``flow/top/synth.tcl``), so that sign-off entries such as
+the crossing of the BIST fail flags (``bist_result[3]_reg``) have registers
+to match. The netlist is otherwise the same: 102,631 um2 against 102,630 um2
+at synthesis. Every later stage reran on 4 threads with the flow of commit
+``1f06497``.
+
+=================================== ================ ================
+Figure                              Route run 6      Route run 7
+=================================== ================ ================
+Placed setup WNS, placement RC      -357.3 ps        -449.7 ps
+Setup WNS / TNS after clock tree    -19.3 / -19.3 ps +9.3 / 0 ps
+Hold WNS after clock tree, FF       +5.1 ps          +4.9 ps
+Cells after clock tree              not recorded     34,386
+Overflow, global-route stage        0                0
+Setup WNS / TNS, global route       -21.1 / -41.5 ps -48.9 / -343.1 ps
+Hold WNS, global route, SS / FF     +31.5 / +10.0 ps +29.2 / +10.0 ps
+=================================== ================ ================
+
+The figures come from ``build/hsd_top/reports/place_summary.txt``,
+``cts_summary.txt`` and ``global_route_summary.txt`` of this run, and the
+rows of "hsd_top route 7" in ``runs/runs.csv``.
+
+Worst path at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst endpoint is again ``m_axis_cand_tvalid``, which the candidate
+output gates with the core reset so that it falls as soon as ``rst_n``
+asserts (interface definition, resets). The path starts at the core reset
+synchronizer, 21 um from ``rst_n`` at the east end of the band, and reaches
+the AND gate in front of the port through the repair's buffer chain of the
+reset net::
+
+    _15176_ (AOI21)      x 676.8   reset synchronizer output
+    wire19955 / 19954    x 669.6 / 569.7
+    _15177_ (INVx11)     x 561.3   net _13081_, 8 loads
+    _15178_, wire19910   x 532.8 / 525.9
+    rebuffer28648        x 490.5
+    wire19909            x 388.7
+    wire19895 / 19894    x 487.4 / 533.9
+    _25126_ (AND2x4)     x 570.5   port gate of m_axis_cand_tvalid
+
+The gate hangs at the end of a chain that runs 180 um west and back, while
+the inverter that starts the chain, ``_15177_``, drives the same signal
+9 um from it. The ECO stage (``flow/top/eco.tcl``) therefore takes a list
+of loads to move onto an equal net nearer them (``eco_reconnect`` in
+``flow/top/eco_list.tcl``), and checks that both nets lead back through
+buffers to one driver. A trial of that step on the global-route database,
+stopped before placement and routing, moved ``_25126_/A`` from ``net19894``
+to ``_13081_`` and took ``m_axis_cand_tvalid`` to +302.1 ps with placement
+parasitics. The move is the first entry of the list; the stage itself has
+not run, since the top has no routed database.
+
+Placement divergence
+~~~~~~~~~~~~~~~~~~~~
+
+The placer reverted to its snapshot again, at iteration 285 (overflow
+0.194), right after the spine regions reached their target. Three placement
+runs on the same power-grid database, at 3 threads, narrowed the cause:
+
+* With ``-timing_driven_net_reweight_overflow {64 35}``, the second
+  timing-driven pass came at overflow 0.34 in place of 0.19. The spine
+  regions finished at iterations 297 to 303 as before, and the placer
+  reverted at iteration 291 (overflow 0.176). Placed setup was -479.6 ps.
+  The timing-driven pass is not the trigger.
+* With ``-disable_revert_if_diverge``, the placer stopped with
+  ``GPL-0307`` (overflow low and rising after its minimum, wirelength much
+  worse) and suggested a smaller ``max_phi_coef``.
+* With ``-max_phi_coef 0.95``, the density penalty grew so slowly that the
+  overflow was still 0.67 at iteration 650, against 0.19 at 285. The run was
+  stopped.
+
+The top-level region, with the free cells of the band, is the one that
+diverges once the fenced regions, at 5.6% to 13.7% utilization, have
+stopped moving. The placement therefore remains the snapshot, which the
+repair stages recover after the clock tree (+9.3 ps). None of the three
+settings was taken into the flow.
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+``make route-top`` ran on the global-route database with 8 threads (the
+stage now sets its own thread count) and was stopped after 106 minutes, at
+40% of its first pass::
+
+    [INFO DRT-0166] Complete pin access.             (4 min 17 s)
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 618 violations.          elapsed time = 00:24:00
+        Completing 20% with 15255 violations.        elapsed time = 00:46:14
+        Completing 30% with 20616 violations.        elapsed time = 01:05:34
+        Completing 40% with 25221 violations.        elapsed time = 01:23:40
+
+The slice's first pass took 21 minutes on 6 threads for all of its area. At
+this rate the top's first pass alone takes about 3.5 hours. Stack samples
+of the router showed every worker thread in its set-up of fixed objects
+(``FlexDRWorker::initMazeCost_fixedObj``), which costs each worker the same
+whether it has wires to route or not. The top has about 9.6 times the
+slice's area in gcells, and 83% of it is slice, where only the M7 corridors
+carry signals.
+
+To find which fixed objects cost the time, the first pass was started
+again on copies of the database with one group of them removed (7 threads
+each; the copies were only for measurement):
+
+========================================== =====================================
+Removed                                    Worker threads, stack samples
+========================================== =====================================
+V7 and V8 arrays (5.7 million cuts)        all in fixed-object set-up
+V1 arrays of the rails (3.1 million cuts)  all in fixed-object set-up
+Top blockages on M2 to M6 over the slices  all in fixed-object set-up
+Top blockages on M7                        all in fixed-object set-up
+M8 and M9 straps with the V7 and V8 arrays mostly in fixed-object set-up
+V6 arrays with the M7 straps               mostly in fixed-object set-up
+========================================== =====================================
+
+Each copy was sampled three to six times, 5 to 20 minutes into its first
+pass. The router's log is written in blocks, so no copy printed a progress
+line before it was stopped, and the samples give no rate. They did not
+single out a class of fixed object. The likely reason, not yet measured, is
+that each worker's set-up visits every layer of the stack for every fixed
+shape near it, the slices' own blockages included, so that its cost follows
+the area that the workers cover, routed or not. As the database stands, the
+first pass of the top needs about 3.5 hours on 8 threads; the passes after
+it revisit only the workers with violations.
+
+What failed or is open after route run 7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Detailed routing of the top did not complete, so the top has no routed
+  database, ECO, GDS, IR map, gate-level simulation, flat timing, scan shift
+  on its final netlist or whole sign-off run. The next run starts it on its
+  own at the beginning of a session, on every free core.
+* Setup misses by 48.9 ps at global route; the ECO list moves the worst
+  load, and the stage's repair takes the rest of the band's input paths
+  (``u_plane_in.head_data``, -29.3 ps).
+* The placement is the placer's snapshot at overflow 0.19 (see above).
+* An early sign-off run on the global-route database
+  (``signoff run signoff/hsd_top.toml --early``) passed lock, placement,
+  constrained, exceptions and sdc, with 48,267 timed endpoints.

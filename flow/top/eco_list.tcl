@@ -7,4 +7,8 @@ set eco_repairs {setup hold}
 set eco_hold_buffers {}
 
 # Loads to move onto an equal net nearer them, as {load_pin net} pairs
-set eco_reconnect {}
+# The port gate of m_axis_cand_tvalid takes the core reset from the inverter 9 um away, not
+# from the end of the buffer chain (route run 7: +302 ps on that port with placement RC).
+set eco_reconnect {
+  {_25126_/A _13081_}
+}
