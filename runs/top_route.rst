@@ -539,6 +539,12 @@ What failed or is open after route run 7
   load, and the stage's repair takes the rest of the band's input paths
   (``u_plane_in.head_data``, -29.3 ps).
 * The placement is the placer's snapshot at overflow 0.19 (see above).
+* The scan shift script shifts all 72 chains of the scan-stage netlist of
+  route run 7 with the routed slice netlist, 61,513 scan flops, in 14
+  minutes on one thread. Its first try failed on every top chain, since
+  OpenROAD writes the new register names in the chain order file with a
+  backslash before each bracket (``load_data_out\[29\]_reg``); the script
+  now reads them so.
 * An early sign-off run on the global-route database
   (``signoff run signoff/hsd_top.toml --early``) passed lock, placement,
   constrained, exceptions and sdc, with 48,267 timed endpoints.

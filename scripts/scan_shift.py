@@ -592,7 +592,8 @@ def read_order(path):
             parts = text.split()
             if len(parts) < 3 or not parts[0].isdigit() or not parts[1].isdigit():
                 fail(f"{path}:{number}: cannot read {text!r}")
-            chain, position, instance = int(parts[0]), int(parts[1]), clean(parts[2])
+            # OpenROAD writes a bracket or slash inside a name with a backslash before it
+            chain, position, instance = int(parts[0]), int(parts[1]), re.sub(r"\\([\[\]/])", r"\1", clean(parts[2]))
             chains.setdefault(chain, [])
             if position != len(chains[chain]):
                 fail(f"{path}:{number}: position {position} of chain {chain} is out of order")

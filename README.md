@@ -48,7 +48,7 @@ rests on its typical-only view, so those figures are estimates.
 | Power virus bank accesses | every bank every cycle | 44.5% of bank-cycles by chip enable; every bank clock runs | test=virus |
 | Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks | sign-off |
 | Memory BIST | passes in simulation on the final netlist | slice gate-level simulation passes every run, BIST included; top not routed | sign-off (gatesim) |
-| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,505 flops) shift on its scan-stage netlist of route run 6 | scripts/scan_shift.py |
+| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops) shift on its scan-stage netlist of route run 7 | scripts/scan_shift.py |
 | Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 34,386 at the top after its tree | sign-off; "hsd_top route 7" |
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
