@@ -503,6 +503,11 @@ whether it has wires to route or not. The top has about 9.6 times the
 slice's area in gcells, and 83% of it is slice, where only the M7 corridors
 carry signals.
 
+The same stage on 14 threads, run from a copy of the script in a scratch
+folder, finished 10% of the first pass in 13.7 minutes with the same 618
+violations, 1.75 times as fast, so the first pass takes about 2.3 hours
+there. The stage now pins 14 threads.
+
 To find which fixed objects cost the time, the first pass was started
 again on copies of the database with one group of them removed (7 threads
 each; the copies were only for measurement):

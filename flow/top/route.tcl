@@ -4,8 +4,10 @@ source flow/common/kit.tcl
 source flow/top/config.tcl
 source flow/top/back_end.tcl
 source flow/top/corners.tcl
-# Detailed routing takes most of the run: it gets 8 threads, pinned so that it repeats
-set_thread_count 8
+# Detailed routing takes most of the run, and its first pass sets up every worker over the
+# whole die: it gets 14 threads, pinned so that it repeats (10% of that pass in 13.7 minutes,
+# against 24 minutes on 8 threads)
+set_thread_count 14
 read_db $build_dir/global_route.odb
 set block [ord::get_db_block]
 set report_dir $build_dir/reports

@@ -60,8 +60,8 @@ The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 reason from a report, a review or a failing test. The slice is routed to GDS
 with its hand-off views and passes its whole sign-off run. The top has its
 scan chains, clock tree and a global route without overflow, but its detailed
-routing is too slow to finish: its first pass ran at about 10% per 20
-minutes on 8 threads. Every open item is listed in `signoff/pending` with
+routing did not finish in this pass: its first pass runs at 10% per 24
+minutes on 8 threads and per 13.7 minutes on 14. Every open item is listed in `signoff/pending` with
 its figure.
 
 Open items:
