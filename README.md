@@ -27,7 +27,8 @@ runs/signoff.csv and runs/slice_route.rst. Bench, coverage and mutant
 figures of the top come from CI. The top's figures come from its flow runs in
 runs/top_route.rst, with estimated parasitics, and name their run in
 runs/runs.csv ("hsd_top route 7", commit `1f06497`). CI passed on a clean
-clone of commit `4b04ffb` (9 steps, 531 s). Slack is at SS
+clone of commit `8624f45` (9 steps, 757 s while a 14-thread routing run
+shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
 (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
 
