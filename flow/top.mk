@@ -71,12 +71,13 @@ $(TOP)/scan.hash: $(TOP)/place.odb FORCE
 $(TOP)/cts.hash: $(TOP)/scan.odb FORCE
 	$(call input_hash,$(TOP)/scan.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/global_route.hash: $(TOP)/cts.odb FORCE
-	$(call input_hash,$(TOP)/cts.odb flow/top/global_route.tcl flow/top/global_router.tcl $(TOP_SDC) $(TOP_FLOW) \
+	$(call input_hash,$(TOP)/cts.odb flow/top/global_route.tcl flow/top/global_router.tcl flow/top/moves.tcl \
+	  flow/top/reconnect.tcl $(TOP_SDC) $(TOP_FLOW) \
 	  $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/route.hash: $(TOP)/global_route.odb FORCE
 	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
-	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_list.tcl flow/top/global_router.tcl \
+	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_list.tcl flow/top/reconnect.tcl flow/top/global_router.tcl \
 	  $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
 	$(call input_hash,$(TOP)/final.def flow/top/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_GDS),$(TOP_SLICE_GDS))

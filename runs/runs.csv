@@ -26,3 +26,4 @@ hsd_top route 6,global_route,-21.1,-41.5,10.0,0,,
 hsd_top route 7,place,-449.7,-5367.3,-72.1,0,,4637.3
 hsd_top route 7,cts,9.3,0.0,4.9,,,
 hsd_top route 7,global_route,-48.9,-343.1,10.0,0,,
+hsd_top route 8,global_route,2.8,0.0,10.0,0,,

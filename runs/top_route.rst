@@ -553,3 +553,58 @@ What failed or is open after route run 7
 * An early sign-off run on the global-route database
   (``signoff run signoff/hsd_top.toml --early``) passed lock, placement,
   constrained, exceptions and sdc, with 48,267 timed endpoints.
+
+Route run 8: the load move before routing
+-----------------------------------------
+
+A move on the routed top costs a whole detailed-routing pass, so the move of
+route run 7 now runs before global routing: ``flow/top/moves.tcl`` lists it,
+and ``flow/top/global_route.tcl`` applies it to the tree-stage database with
+the procedure that the ECO stage also uses (``flow/top/reconnect.tcl``). In
+that database the reset reaches the port gate ``_25126_`` on pin B; repair
+had swapped the gate's inputs by global route, which is why route run 7's
+trial named pin A. The stage checks again that both nets lead back through
+buffers to one driver. Placement and the clock tree are those of route run 7;
+only global routing and what follows ran again, on 4 threads, with the flow
+of this commit.
+
+=================================== ================ ================
+Figure, global-route stage          Route run 7      Route run 8
+=================================== ================ ================
+Setup WNS / TNS before repair, SS   -121.2 / -12,087 -86.6 / -5,049 ps
+Hold WNS before repair, FF          -43.9 ps         -55.3 ps
+Setup WNS / TNS after repair, SS    -48.9 / -343.1   +2.8 / 0 ps
+Hold WNS after repair, SS / FF      +29.2 / +10.0    +32.0 / +10.0 ps
+Overflow                            0                0
+=================================== ================ ================
+
+The figures come from ``build/hsd_top/reports/global_route_summary.txt`` of
+each run and the row "hsd_top route 8" in ``runs/runs.csv``. The worst setup
+endpoint is now a register of the slice merge tree
+(``u_slice_merge.gen_node[4].u_node.out_data[50]_reg``, +2.8 ps), followed by
+the segment base registers (+3.9 ps); ``m_axis_cand_tvalid`` and the band's
+input registers of route run 7 are no longer among the misses.
+
+What sets the pace of detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route run 7 blamed the workers' set-up of fixed objects. Two measurements
+on copies of the route-run-7 global-route database, with 4 threads and the
+router stopped after its first pass, say otherwise:
+
+====================================================== =====================
+Copy                                                    First pass
+====================================================== =====================
+All signal and clock nets removed but 20 two-pin nets   64 s, 0 violations
+The same, with the eight slices removed as well         64 s, 0 violations
+Clock nets only (639 nets, tree and leaves)             10% in 4 min 13 s
+                                                        (94 violations),
+                                                        20% in 6 min 49 s
+                                                        (612 violations)
+====================================================== =====================
+
+With no nets the router crosses the whole die in about a minute, slices or
+not, so fixed objects are not what costs the time: the nets are. The clock
+nets alone, 2% of the nets, take about 9% of the full pass's thread time for
+the first 10% (17 against 192 thread-minutes) and already raise 612
+violations by 20%.

@@ -6,6 +6,7 @@ source flow/top/back_end.tcl
 source flow/top/corners.tcl
 source flow/top/global_router.tcl
 source flow/top/eco_list.tcl
+source flow/top/reconnect.tcl
 set_thread_count $thread_count
 read_db $build_dir/route.odb
 read_corners $repair_vts
@@ -38,37 +39,7 @@ set_global_router $routing_adjustment $clock_layers
 global_route -start_incremental
 
 # Move the listed loads onto an equal net nearer them
-# Repair buffers a high-fanout net as a chain in placement order, so a load next to the
-# net's root can hang at the end of a chain that runs hundreds of microns away and back.
-# The new net must be the same signal: both must lead back through buffers to one driver.
-proc buffer_root {net} {
-  while 1 {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-set reconnected {}
-foreach fix $eco_reconnect {
-  lassign $fix pin net_name
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { error "eco: no instance for $pin" }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  set old_net [$iterm getNet]
-  set new_net [$block findNet $net_name]
-  if {$new_net eq "NULL"} { error "eco: no net $net_name" }
-  if {[[buffer_root $old_net] getName] ne [[buffer_root $new_net] getName]} {
-    error "eco: [$old_net getName] and $net_name are not the same signal"
-  }
-  $iterm disconnect
-  $iterm connect $new_net
-  lappend reconnected $old_net $new_net
-  puts "eco: $pin moved from [$old_net getName] to $net_name"
-}
+set reconnected [reconnect_loads $block $eco_reconnect eco]
 
 # Buffer the listed hold endpoints
 set index 0

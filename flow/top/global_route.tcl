@@ -5,12 +5,18 @@ source flow/top/config.tcl
 source flow/top/back_end.tcl
 source flow/top/corners.tcl
 source flow/top/global_router.tcl
+source flow/top/moves.tcl
+source flow/top/reconnect.tcl
 set_thread_count $thread_count
 read_db $build_dir/cts.odb
 read_corners $repair_vts
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set report_dir $build_dir/reports
+
+# Move the loads listed in moves.tcl before any routing, so that detailed routing
+# needs no second pass for them
+reconnect_loads [ord::get_db_block] $route_reconnect global_route
 
 # Free the test selects for repair
 free_mode_selects $mode_selects $reset_ports
