@@ -608,3 +608,22 @@ not, so fixed objects are not what costs the time: the nets are. The clock
 nets alone, 2% of the nets, take about 9% of the full pass's thread time for
 the first 10% (17 against 192 thread-minutes) and already raise 612
 violations by 20%.
+
+A third copy kept only the 2,132 nets whose pins all lie between x = 60 and
+140 um (the first column's corridor, the band below it and the slice edges
+beside it), 6% of the nets. On 2 threads its first 10% took 34 minutes
+(68 thread-minutes, 140 violations), about the share of the full pass that
+its nets would suggest. Stack samples of that copy again found the worker
+threads in the set-up of fixed objects, down to the layer's spacing lookup
+(``frLayer::getMinSpacingValue``), which the set-up calls at grid points
+near each fixed shape. So the set-up is dear only in workers that have
+nets to route, and there it visits the grid points of every fixed shape in
+the worker. Which shapes dominate (the slices' obstructions on M1 to M6,
+which are large merged rectangles, or the grid's straps and via arrays) is
+not measured: a copy without the slices could not be routed, since its nets
+lost the guides to the slice pins (``DRT-0222``).
+
+Since the router saves nothing until it ends, the stage now caps it at
+three passes (``route_passes`` in ``flow/top/route.tcl``), so that a run
+ends within a session; the violations left are counted and listed, and a
+marker report is written after every pass.
