@@ -627,3 +627,36 @@ Since the router saves nothing until it ends, the stage now caps it at
 three passes (``route_passes`` in ``flow/top/route.tcl``), so that a run
 ends within a session; the violations left are counted and listed, and a
 marker report is written after every pass.
+
+Detailed routing of route run 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make route-top`` started at once on the new global-route database, with
+14 threads. Pin access took 3 minutes 2 seconds. The router's log, written
+in blocks, showed the first pass as::
+
+    Completing 10% with 700 violations.      elapsed time = 00:15:50
+    Completing 20% with 16073 violations.    elapsed time = 00:29:13
+    Completing 30% with 21728 violations.    elapsed time = 00:46:48
+    Completing 40% with 26153 violations.    elapsed time = 01:02:20
+
+and nothing more by the time this record was written, 4 hours 20 minutes
+after the pass began: the second half of the pass runs slower than the
+first. The router takes its workers column by column from the west, so the
+jump of 15,373 violations between 10% and 20% (x = 68 to 136 um) falls on
+the first column's M7 corridor (x = 76 to 123 um); later corridors add
+fewer. The marker report of the first pass (``route_drc.rpt``, one a pass)
+has not been written yet, so the kinds of violation are not known.
+
+What failed or is open after route run 8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Detailed routing of the top has not completed; the run goes on. The top
+  therefore still has no routed database, ECO, GDS, IR map, gate-level
+  simulation, flat timing, final-netlist scan shift or whole sign-off run.
+* The cost of the first pass lies in the set-up of fixed shapes in workers
+  with nets; which shapes dominate is not measured. The violations of the
+  first corridor are not yet explained.
+* The placement is still the placer's snapshot at overflow 0.19.
+* With repair off in the ECO list, a miss on the routed top will be listed,
+  not repaired, until a routed ECO costs less than a whole first pass.

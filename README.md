@@ -26,7 +26,9 @@ top's corridor straps), which ends in SIGNOFF PASS and whose figures are in
 runs/signoff.csv and runs/slice_route.rst. Bench, coverage and mutant
 figures of the top come from CI. The top's figures come from its flow runs in
 runs/top_route.rst, with estimated parasitics, and name their run in
-runs/runs.csv ("hsd_top route 7", commit `1f06497`). CI passed on a clean
+runs/runs.csv ("hsd_top route 7", commit `1f06497`, and "hsd_top route 8",
+commit `eccc58c`, which reran global routing with the reset load of
+`m_axis_cand_tvalid` moved before it). CI passed on a clean
 clone of commit `8624f45` (9 steps, 757 s while a 14-thread routing run
 shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
 (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
@@ -34,8 +36,8 @@ rests on its typical-only view, so those figures are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +9.3 ps after the clock tree, -48.9 ps with global-route parasitics | sign-off; "hsd_top route 7" |
-| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top +10.0 ps at FF at global route | sign-off; "hsd_top route 7" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +9.3 ps after the clock tree (route 7), +2.8 ps with global-route parasitics (route 8) | sign-off; "hsd_top route 7", "hsd_top route 8" |
+| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top +10.0 ps at FF at global route | sign-off; "hsd_top route 8" |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 50.2 ps, port registers 30.7 ps (the clocks check passes); top port registers within 30.5 ps at SS after the tree | sign-off; "hsd_top route 7" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
 | SLVT share per level | at most 28% | slice 0.1% routed; top 0.39% at global route (138 of 35,777 cells) | own check (slice); "hsd_top route 7" |
@@ -60,22 +62,23 @@ The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 (specification, section RTL freeze): from here on an RTL change needs a
 reason from a report, a review or a failing test. The slice is routed to GDS
 with its hand-off views and passes its whole sign-off run. The top has its
-scan chains, clock tree and a global route without overflow, but its detailed
-routing did not finish in this pass: its first pass runs at 10% per 24
-minutes on 8 threads and per 13.7 minutes on 14. Every open item is listed in `signoff/pending` with
-its figure.
+scan chains, clock tree and a global route without overflow that meets setup
+(+2.8 ps) and hold (+10.0 ps at FF) with global-route parasitics (route run
+8). Its detailed routing is the open step: the router's first pass takes
+over four hours on 14 threads, and the stage now caps the router at three
+passes so that a run ends. Every open item is listed in `signoff/pending`
+with its figure.
 
 Open items:
 
 - The top's detailed routing, ECO, GDS, IR analysis, gate-level simulation,
-  flat timing, scan shift on the final netlist and whole sign-off run. The
-  router spends its first pass setting up fixed objects in every worker,
-  over the slices too; runs/top_route.rst (route run 7) gives the
-  measurements so far.
-- The top misses setup by 48.9 ps at global route, at the reset gate of
-  `m_axis_cand_tvalid`, which the repair left at the end of a buffer chain
-  that runs 180 um west and back. The top's ECO stage can move such a load
-  onto the same signal nearer it; it has not run yet.
+  flat timing, scan shift on the final netlist and whole sign-off run. Route run 8's
+  detailed routing reached 40% of its first pass in 62 minutes on 14
+  threads (26,153 violations) and had not ended its first pass after 4.3
+  hours; the violations rise most where the first column's corridor lies.
+  The router's time goes into setting up, in every worker that has nets to
+  route, the cost of each fixed shape at the grid points near it; with no
+  nets the whole die takes a minute (runs/top_route.rst, route run 8).
 - The top's global placement with the column fences diverges once the
   fenced regions finish, and falls back to a snapshot at overflow 0.19.
   Neither a later timing-driven pass nor a smaller density step cured it.
