@@ -29,7 +29,7 @@ runs/top_route.rst, with estimated parasitics, and name their run in
 runs/runs.csv ("hsd_top route 7", commit `1f06497`, and "hsd_top route 8",
 commit `eccc58c`, which reran global routing with the reset load of
 `m_axis_cand_tvalid` moved before it). CI passed on a clean
-clone of commit `8624f45` (9 steps, 757 s while a 14-thread routing run
+clone of commit `713078d` (9 steps, 958 s while a 14-thread routing run
 shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
 (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
