@@ -43,12 +43,15 @@ $(TOP)/provisional/hsd_slice.lef: flow/top/slice_views.tcl
 $(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_tt.lib $(TOP)/provisional/hsd_slice_ff.lib: $(TOP)/provisional/hsd_slice.lef
 
 # Copy the chosen views at synthesis, so that a slice rebuild during a top
-# run cannot change them under a later stage
+# run cannot change them under a later stage. The copy of the abstract becomes
+# the top's routing view: its obstructions on M2 to M6 are merged into the
+# area that the top blocks over each slice anyway (flow/top/routing_view.py).
 $(TOP)/views.hash: FORCE | $(TOP_VIEW_DEPS)
-	$(call input_hash,$(TOP_VIEW_FILES),$(SLICE_VIEWS))
+	$(call input_hash,$(TOP_VIEW_FILES) flow/top/routing_view.py flow/top/config.tcl,$(SLICE_VIEWS))
 $(TOP)/views/hsd_slice.lef: $(TOP)/views.hash
 	@mkdir -p $(@D)
 	cp $(TOP_VIEW_FILES) $(@D)/
+	$(PYTHON_EXE) flow/top/routing_view.py $@ flow/top/config.tcl
 	@echo "views-top: $(SLICE_VIEWS) slice views: $(TOP_VIEW_FILES)"
 
 # Back-end settings and timing sessions of the stages after placement

@@ -27,7 +27,7 @@ model = ["tb/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "hsd_slice"
-lef = "build/hsd_top/views/hsd_slice.lef"
+lef = "build/hsd_slice/views/hsd_slice.lef"
 gds = "build/hsd_slice/final.gds"
 lib = { slow = "build/hsd_top/views/hsd_slice_ss.lib", typical = "build/hsd_top/views/hsd_slice_tt.lib", fast = "build/hsd_top/views/hsd_slice_ff.lib" }
 
