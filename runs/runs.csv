@@ -27,3 +27,6 @@ hsd_top route 7,place,-449.7,-5367.3,-72.1,0,,4637.3
 hsd_top route 7,cts,9.3,0.0,4.9,,,
 hsd_top route 7,global_route,-48.9,-343.1,10.0,0,,
 hsd_top route 8,global_route,2.8,0.0,10.0,0,,
+hsd_top route 9,place,-449.7,-5367.3,-72.1,0,,4637.3
+hsd_top route 9,cts,9.3,0.0,4.9,,,
+hsd_top route 9,global_route,-74.1,-1642.3,10.0,0,,

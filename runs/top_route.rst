@@ -660,3 +660,141 @@ What failed or is open after route run 8
 * The placement is still the placer's snapshot at overflow 0.19.
 * With repair off in the ECO list, a miss on the routed top will be listed,
   not repaired, until a routed ECO costs less than a whole first pass.
+
+Route run 9: rebuilt from a clean build area, and the slice's routing view
+--------------------------------------------------------------------------
+
+The build area of route run 8 was lost with its machine, so this run rebuilt
+both levels from the committed files (commit ``efea02e`` for the slice,
+``6ddceb8`` for the top). The slice came out the same to the digit: its ECO
+2 database again reads +27.8 ps setup and +9.1 ps hold at FF with 124 cells
+changed, and its whole sign-off run (``signoff run signoff/hsd_slice.toml
+-j 4``) again ends in ``SIGNOFF PASS hsd_slice`` with 28 checks passed,
++29.4 ps setup and +9.1 ps hold. The slice stages took 65 minutes to route,
+57 for the ECO and 60 for the sign-off run, on 6 threads beside the
+experiments below.
+
+The top's placement and clock tree are those of route run 7 to the digit
+(placed setup -449.7 ps, +9.3 ps after the tree, 34,386 cells), since the
+rebuilt stages read the same netlist and views.
+
+Why the top's first pass was slow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the slice was rebuilt, an approximate top was built beside it in a
+scratch work tree: the same RTL and flow, with an abstract written from the
+placed slice (the same pins and outline, but few obstructions, since nothing
+was routed) and the provisional timing views. It was routed globally without
+repair, and the first pass of detailed routing was timed on copies of that
+database. The machine carried 10 to 19 threads of other work throughout, so
+the times compare only roughly.
+
+========================================== ========== ==================================
+Copy (3 threads, first pass)               10% after  Stack samples of the workers
+========================================== ========== ==================================
+Abstract of the placed slice (database)    7.8 min    grid set-up, maze search, queues
+The same without the supply shapes on V6   6.1 min    not sampled
+to M9
+Hand-off abstract of the routed slice      over 37    all three workers in
+(read as LEF and DEF)                      min, then  ``initMazeCost_fixedObj``, five
+                                           stopped    samples out of five
+Routing view of the hand-off abstract      12.3 min   not sampled
+(read as LEF and DEF, see below)
+========================================== ========== ==================================
+
+The routed slice's abstract holds about 7,500 obstruction rectangles a slice
+on M2 to M6 (M3 1,738, M4 2,528, M5 2,234), long slabs from the merged
+wiring, against about 500 in the placed slice's. A worker over a slice with
+nets to route, in an M7 corridor, sets up the spacing cost of each of them
+at its grid points on every layer, and that set-up took the whole worker
+time. The top blocks M2 to M6 over every slice but for a 1 um strip along
+its pin edge (``flow/top/floorplan.tcl``), so inside that blockage those
+obstructions add nothing to what the router may use.
+
+The top now reads a routing view of the abstract (``flow/top/routing_view.py``,
+run where ``flow/top.mk`` copies the views): on M2 to M6 each obstruction is
+clipped to the pin strip and one rectangle covers the rest of the slice. The
+union of obstructions on each layer is unchanged. The hand-off abstract is
+not changed, and the top's sign-off configuration now names it rather than
+the top's copy. With the routing view the copy reached 10% in 12.3 minutes
+and 20% in 34.9 minutes (19,398 violations), against 7.8 and 29.0 minutes
+with the placed slice's abstract (18,056 violations).
+
+The router's progress lines do not count the die from the west. A copy that
+kept only the 3,567 nets whose pins all lie in the first column
+(x = 0 to 170 um) raised new violations at 40% and again at 90% of the pass,
+where no such net lies if the share were of the die's width. The jump that
+route run 8 put on the first column's corridor is therefore not located.
+
+Where the violations come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================== ===============================
+Copy of the approximate top                First pass
+========================================== ===============================
+The 3,567 nets of the first column alone   27.3 min on 4 threads, 2,127
+                                           violations at its end
+The 521 nets that leave the first column   62 violations at 30%, stopped
+Every net (36,062)                         71,048 violations at 90%,
+                                           158.6 min on 3 threads
+========================================== ===============================
+
+Neither the column's own nets nor the nets between columns raise the
+violations alone: they come where all nets meet, and that is the south band.
+Counted from the global route of route run 9, the nets that cross a vertical
+line through the band on a horizontal layer are:
+
+========== ======= ======= ======= ====================================
+x (um)     M2      M4      M6      Largest groups
+========== ======= ======= ======= ====================================
+100        66      218     159     column foot 0, spine stages
+330        317     335     185     top-level logic, repair buffers
+520        402     322     281     top-level logic, column feet
+560        474     473     293     top-level logic, repair buffers, feet
+650        235     255     256     repair buffers, column foot 3
+========== ======= ======= ======= ====================================
+
+The band is 32.7 um of rows, which hold about 790 free M2 tracks (the rails
+take one in seven and a half), 680 on M4 and about 430 on M6 beside the straps. At
+x = 560 um the global router fills 60%, 70% and 68% of them with nets that
+cross the line, before the short wiring and pin access of the cells there,
+and it does so with no track reserve. Counting each net's guide once a gcell,
+about 5,800 gcells of the band on M2, 4,000 on M4 and 4,400 on M6 carry more
+guides than the gcell has tracks.
+
+A global route of the approximate top with a band reserve (0.3 on M2, 0.2 on
+M3, M4 and M6, 0.1 on M5, by ``set_global_routing_region_adjustment`` over
+the band only) had not removed its overflow after 21 extra iterations and 45
+minutes, where the same route without it ended in 4.3 minutes. The band does
+not hold the horizontal wiring that the design puts there with any room to
+spare, so the fix lies in the placement of the band's logic or in the
+floorplan, not in router settings. The 2:1 die and the slice height fix the
+band at 32.94 um.
+
+Global route of route run 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the routing view, global routing ran again from the clock-tree database,
+the load move of route run 8 included. It routed without overflow, but
+setup came out -74.1 ps at SS after repair (-94.4 ps before), against +2.8 ps
+in route run 8, and the stage wrote ``global_route_rejected.odb`` rather than
+its database, as its -50 ps limit asks. Hold is +10.0 ps at FF. The worst
+paths run from ``busy[4]_reg`` in the band to ``u_plane_in.head_data[245]``
+to ``[251]``, through three long band wires (128.7, 99.7 and 181.8 ps, the
+last driven by a BUFx4 clone of repair). Only the slice's view changed
+between the two runs, and the global route already differs before repair
+(-94.4 ps against -86.6 ps), so the routing view changed how the global
+router rated some gcells; which ones (the likeliest are those across the
+edge of the pin strip, where the clipped obstructions now meet the cover)
+is not traced. Repair then took another course through the band.
+
+Detailed routing of a copy of the rejected database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To measure the routing view on the real top, a copy of
+``global_route_rejected.odb`` was routed in detail outside the flow, with the
+stage's layers and pass cap on 12 threads. It is an experiment: the flow has
+no routed database of this run, and nothing below enters a sign-off figure.
+Pin access took 4.3 minutes, and the first pass read::
+
+    Completing 10% with 593 violations.      after 4 min 57 s

@@ -23,12 +23,15 @@ runs/hsd_slice_ir_first.png (before the corridor straps, 2.12%).
 The slice's figures come from its whole sign-off run on commit `c9ba2e1`
 (`signoff run signoff/hsd_slice.toml`, ECO 2 database, feed points of the
 top's corridor straps), which ends in SIGNOFF PASS and whose figures are in
-runs/signoff.csv and runs/slice_route.rst. Bench, coverage and mutant
+runs/signoff.csv and runs/slice_route.rst; the slice rebuilt from a clean
+build area on commit `efea02e` gave the same figures and again SIGNOFF PASS
+(runs/top_route.rst, route run 9). Bench, coverage and mutant
 figures of the top come from CI. The top's figures come from its flow runs in
 runs/top_route.rst, with estimated parasitics, and name their run in
 runs/runs.csv ("hsd_top route 7", commit `1f06497`, and "hsd_top route 8",
 commit `eccc58c`, which reran global routing with the reset load of
-`m_axis_cand_tvalid` moved before it). CI passed on a clean
+`m_axis_cand_tvalid` moved before it, and "hsd_top route 9", commit
+`6ddceb8`, rebuilt with the slice's routing view). CI passed on a clean
 clone of commit `713078d` (9 steps, 958 s while a 14-thread routing run
 shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
 (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
@@ -36,7 +39,7 @@ rests on its typical-only view, so those figures are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +9.3 ps after the clock tree (route 7), +2.8 ps with global-route parasitics (route 8) | sign-off; "hsd_top route 7", "hsd_top route 8" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +9.3 ps after the clock tree (route 7 and 9), +2.8 ps with global-route parasitics (route 8), -74.1 ps (route 9, rejected by the stage) | sign-off; "hsd_top route 7", "hsd_top route 8", "hsd_top route 9" |
 | Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top +10.0 ps at FF at global route | sign-off; "hsd_top route 8" |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 50.2 ps, port registers 30.7 ps (the clocks check passes); top port registers within 30.5 ps at SS after the tree | sign-off; "hsd_top route 7" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
@@ -62,23 +65,33 @@ The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 (specification, section RTL freeze): from here on an RTL change needs a
 reason from a report, a review or a failing test. The slice is routed to GDS
 with its hand-off views and passes its whole sign-off run. The top has its
-scan chains, clock tree and a global route without overflow that meets setup
-(+2.8 ps) and hold (+10.0 ps at FF) with global-route parasitics (route run
-8). Its detailed routing is the open step: the router's first pass takes
-over four hours on 14 threads, and the stage now caps the router at three
-passes so that a run ends. Every open item is listed in `signoff/pending`
+scan chains, clock tree and a global route without overflow; route run 8
+met setup there (+2.8 ps), and route run 9, rebuilt with the slice's routing
+view, misses it by 74.1 ps, so its stage holds detailed routing back. The
+routing view cut the time of detailed routing's first pass by about three
+(10% in 5 minutes on 12 threads, against 15.8 minutes on 14), and the
+violations that remain come from the south band, whose horizontal tracks
+the design fills to 60-70% where it is busiest. Detailed routing is the open
+step; the stage caps the router at three passes so that a run ends. Every open item is listed in `signoff/pending`
 with its figure.
 
 Open items:
 
 - The top's detailed routing, ECO, GDS, IR analysis, gate-level simulation,
-  flat timing, scan shift on the final netlist and whole sign-off run. Route run 8's
-  detailed routing reached 40% of its first pass in 62 minutes on 14
-  threads (26,153 violations) and had not ended its first pass after 4.3
-  hours; the violations rise most where the first column's corridor lies.
-  The router's time goes into setting up, in every worker that has nets to
-  route, the cost of each fixed shape at the grid points near it; with no
-  nets the whole die takes a minute (runs/top_route.rst, route run 8).
+  flat timing, scan shift on the final netlist and whole sign-off run. The
+  slow first pass of route runs 7 and 8 came from the routed slice
+  abstract's 7,500 obstruction rectangles a slice, which each router worker
+  over a corridor set up in full; the top now routes against a view of the
+  abstract whose obstructions on M2 to M6 are merged into the area it blocks
+  anyway (runs/top_route.rst, route run 9).
+- The top's global route of route run 9 misses setup by 74.1 ps at SS
+  (busy[4]_reg to u_plane_in.head_data through three long band wires), so
+  its stage does not write the database that detailed routing reads.
+- The south band carries 1,240 crossing nets at x = 560 um (60% of its free
+  M2 tracks, 70% of M4, 68% of M6) with no track reserve, and a global route
+  with a band reserve did not converge. The band's logic placement or the
+  floorplan must give the horizontal wiring room; the 2:1 die and the slice
+  height fix the band at 32.94 um.
 - The top's global placement with the column fences diverges once the
   fenced regions finish, and falls back to a snapshot at overflow 0.19.
   Neither a later timing-driven pass nor a smaller density step cured it.
