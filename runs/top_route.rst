@@ -739,8 +739,25 @@ Every net (36,062)                         71,048 violations at 90%,
                                            158.6 min on 3 threads
 ========================================== ===============================
 
-Neither the column's own nets nor the nets between columns raise the
-violations alone: they come where all nets meet, and that is the south band.
+The copy with every net ended its first pass after 3 hours 17 minutes on 3
+threads (9.4 CPU hours) with 90,139 violations, nearly all on the layers of
+the cell areas and almost none in the M7 corridors:
+
+=============== ====== ====== ====== ===== ===== ======== ===
+Kind            M2     M3     M4     M5    M6    V2 to V6 M7
+=============== ====== ====== ====== ===== ===== ======== ===
+Short           13,766 7,734  6,611  1,407 2,050 1,552    49
+End-of-line     13,968 9,879  11,593 3,163 1,078 0        120
+keep-out and
+end-of-line
+Metal spacing   2,093  3,189  1,636  528   244   0        34
+Cut spacing     0      0      0      0     0     4,687    0
+Recheck, corner 2,095  1,562  660    262   117   0        8
+=============== ====== ====== ====== ===== ===== ======== ===
+
+(M1 has 54 more.) Neither the column's own nets nor the nets between
+columns raise the violations alone: they come where all nets meet, in the
+cell areas, and most of all in the south band.
 Counted from the global route of route run 9, the nets that cross a vertical
 line through the band on a horizontal layer are:
 
@@ -769,7 +786,9 @@ minutes, where the same route without it ended in 4.3 minutes. The band does
 not hold the horizontal wiring that the design puts there with any room to
 spare, so the fix lies in the placement of the band's logic or in the
 floorplan, not in router settings. The 2:1 die and the slice height fix the
-band at 32.94 um.
+band at 32.94 um; a slice at 53% utilization, 160.704 um wide, would make the
+die 677.808 x 338.850 um and leave a band of 15.66 um, under the floorplan's
+25 um minimum.
 
 Global route of route run 9
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -795,6 +814,51 @@ To measure the routing view on the real top, a copy of
 ``global_route_rejected.odb`` was routed in detail outside the flow, with the
 stage's layers and pass cap on 12 threads. It is an experiment: the flow has
 no routed database of this run, and nothing below enters a sign-off figure.
-Pin access took 4.3 minutes, and the first pass read::
+Pin access took 4.3 minutes, and the first pass read, against route run 8
+on 14 threads::
 
-    Completing 10% with 593 violations.      after 4 min 57 s
+                                              this copy    route run 8
+    Completing 10% with    593 violations.    4 min 57 s   15 min 50 s
+    Completing 20% with 15,284 violations.   12 min  5 s   29 min 13 s
+    Completing 30% with 21,054 violations.   19 min  3 s   46 min 48 s
+    Completing 40% with 25,438 violations.   25 min 40 s   62 min 20 s
+    Completing 50% with 36,503 violations.   32 min 57 s   not reached
+    Completing 90% with 57,803 violations.   55 min 18 s   not reached
+
+and the pass ended after 62.9 minutes (10.6 CPU hours) with 73,421
+violations, where route run 8 had not ended it after 4.3 hours. The CI run
+of commit ``b72e492`` shared the machine for its first 14 minutes. By layer,
+as in the approximate top, the violations lie in the cell areas:
+
+=============== ====== ====== ====== ===== ===== ======== ===
+Kind            M2     M3     M4     M5    M6    V2 to V6 M7
+=============== ====== ====== ====== ===== ===== ======== ===
+Short           10,695 5,923  4,725  1,048 1,345 1,257    66
+End-of-line     12,416 8,266  9,675  2,450 671   0        83
+keep-out and
+end-of-line
+Metal spacing   1,757  2,754  1,399  401   169   0        23
+Cut spacing     0      0      0      0     0     3,522    0
+Recheck, corner 2,302  1,585  479    240   120   0        8
+=============== ====== ====== ====== ===== ===== ======== ===
+
+(M1 has 42 more.) The second pass had reached 10% in 3.4 minutes when this
+record was written; the copy's later passes, and its result, are not part of
+it.
+
+What failed or is open after route run 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The global route misses setup by 74.1 ps at SS, so the flow's stage holds
+  detailed routing back and the top has no routed database, ECO, GDS, IR
+  map, gate-level simulation, flat timing, final-netlist scan shift or whole
+  sign-off run. The worst paths carry a control signal from ``busy[4]_reg``
+  across 160 um of band and back to the head registers of ``u_plane_in``,
+  which follow the input pins along the whole edge.
+* The south band is full of horizontal wiring: the first pass of detailed
+  routing leaves about 73,000 violations, nearly all on M2 to M4 in the cell
+  areas. The band's placement or the floorplan must change; router settings
+  did not help (the band reserve did not converge).
+* Why the routing view changed the global route before repair is not
+  traced.
+* The placement is still the placer's snapshot at overflow 0.19.

@@ -32,7 +32,7 @@ runs/runs.csv ("hsd_top route 7", commit `1f06497`, and "hsd_top route 8",
 commit `eccc58c`, which reran global routing with the reset load of
 `m_axis_cand_tvalid` moved before it, and "hsd_top route 9", commit
 `6ddceb8`, rebuilt with the slice's routing view). CI passed on a clean
-clone of commit `713078d` (9 steps, 958 s while a 14-thread routing run
+clone of commit `b72e492` (9 steps, 833 s while a 12-thread routing run
 shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
 (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
@@ -67,10 +67,11 @@ reason from a report, a review or a failing test. The slice is routed to GDS
 with its hand-off views and passes its whole sign-off run. The top has its
 scan chains, clock tree and a global route without overflow; route run 8
 met setup there (+2.8 ps), and route run 9, rebuilt with the slice's routing
-view, misses it by 74.1 ps, so its stage holds detailed routing back. The
-routing view cut the time of detailed routing's first pass by about three
-(10% in 5 minutes on 12 threads, against 15.8 minutes on 14), and the
-violations that remain come from the south band, whose horizontal tracks
+view, misses it by 74.1 ps, so its stage holds detailed routing back. On a
+copy of that database the routing view took detailed routing's first pass
+to 63 minutes on 12 threads, where route run 8 had not ended it after 4.3
+hours on 14. The pass leaves 73,421 violations, nearly all on M2 to M4 in
+the cell areas, and most of all in the south band, whose horizontal tracks
 the design fills to 60-70% where it is busiest. Detailed routing is the open
 step; the stage caps the router at three passes so that a run ends. Every open item is listed in `signoff/pending`
 with its figure.
@@ -91,7 +92,9 @@ Open items:
   M2 tracks, 70% of M4, 68% of M6) with no track reserve, and a global route
   with a band reserve did not converge. The band's logic placement or the
   floorplan must give the horizontal wiring room; the 2:1 die and the slice
-  height fix the band at 32.94 um.
+  height fix the band at 32.94 um. A slice at 53% utilization (160.704 x
+  155.520 um) would shrink the 2:1 die to 677.808 x 338.850 um and the band
+  to 15.66 um, under the floorplan's 25 um minimum.
 - The top's global placement with the column fences diverges once the
   fenced regions finish, and falls back to a snapshot at overflow 0.19.
   Neither a later timing-driven pass nor a smaller density step cured it.
