@@ -432,11 +432,16 @@ Core at 53% utilization                                       25,052 um2
 Slice die, aspect 1.1, on the tracks' common period           169.344 x 155.520 um
 ============================================================= ============
 
-The die follows from the slices. Four slices and three channels of 11.664 um
-across, with margins, give 712.368 um. Two rows of slices, the 11.880 um spine
-and a 32.940 um south band give 356.130 um, so the die is 712.368 x 356.130 um,
-a 2:1 rectangle. Every channel between slices, the spine included, is at most
-12 um wide.
+The die follows from the slices and from the band's wiring. The band carries
+the plane bus and the columns' buses along the die, on the horizontal layers
+M2, M4 and M6; at 32.940 um (the height that a 2:1 die over the slice row left)
+their global route filled 60 to 70% of those tracks (route run 9). The band is
+therefore 50 um or more high. Two rows of slices, the 11.880 um spine, a
+50.220 um south band and a row's margin give 373.410 um, so the 2:1 die is
+746.928 x 373.410 um. Four slices and three channels of 11.664 um take
+712.368 um of that width; the slice row is centred, and the 17.280 um strip at
+each side of it is kept free of cells above the band. Every channel between
+slices, the spine included, is at most 12 um wide.
 
 Inside a slice the eight banks sit next to the spine edge, where the load bus
 enters. They form four columns of two banks. The columns face each other in
@@ -451,7 +456,7 @@ Pins
 ================== ====== ============ ====================================
 Edge               Pins   Edge length  Use at 0.192 um (four M5 tracks)
 ================== ====== ============ ====================================
-Die, south         591    712 um       113 um
+Die, south         591    747 um       113 um
 Slice, spine       408    169 um       78 um
 ================== ====== ============ ====================================
 

@@ -42,6 +42,9 @@ set spine_prefix u_spine
 set foot_margin 20.0
 set spine_free 1.08
 set min_band_height 25.0
+# The band's horizontal wiring filled 60 to 70% of the M2, M4 and M6 tracks at
+# 32.94 um (route run 9), so the band gets half as much again
+set band_height 50.0
 set min_routing_layer M2
 set max_routing_layer M7
 set pin_layer M5

@@ -38,11 +38,20 @@ set column_pitch [expr {ceil(($slice_width + $channel - 1e-6) / $x_step) * $x_st
 if {$column_pitch - $slice_width > $channel_limit} {
     set column_pitch [expr {floor(($slice_width + $channel_limit) / $x_step) * $x_step}]
 }
-set die_width [expr {3 * $column_pitch + $slice_width}]
-set die_height [expr {round($die_width / 2.0 / $row_height) * $row_height}]
+# The band needs band_height for its horizontal wiring. Where the slice row is
+# too narrow for that at 2:1, the die grows and the row stays centred on it,
+# with a strip free of cells at each side.
+set row_width [expr {3 * $column_pitch + $slice_width}]
+set die_height [expr {ceil(($core_margin + 2 * $slice_height + $spine + $band_height) / $row_height - 1e-6) * $row_height}]
+set die_width [expr {ceil(2.0 * $die_height / $x_step - 1e-6) * $x_step}]
+if {$die_width < $row_width} {
+    set die_width $row_width
+    set die_height [expr {round($die_width / 2.0 / $row_height) * $row_height}]
+}
+set side [expr {floor(($die_width - $row_width) / 2.0 / $x_step + 1e-6) * $x_step}]
 set band [expr {$die_height - $core_margin - 2 * $slice_height - $spine}]
-puts [format "floorplan: die %.3f x %.3f um, channels %.3f um, spine %.3f um, south band %.3f um" \
-    $die_width $die_height [expr {$column_pitch - $slice_width}] $spine $band]
+puts [format "floorplan: die %.3f x %.3f um, channels %.3f um, spine %.3f um, south band %.3f um, side strips %.3f um" \
+    $die_width $die_height [expr {$column_pitch - $slice_width}] $spine $band $side]
 if {$band < $min_band_height} {
     error "floorplan: south band of $band um is under $min_band_height um"
 }
@@ -53,13 +62,35 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]] -site asap7sc7p5t
 source $kit_dir/openRoad/make_tracks.tcl
 
+# Keep cells out of the side strips above the band, where they would string
+# the band's logic up beside the slices: the rows there start and end at the
+# slice row. (A placement blockage would do the same, but the global placer
+# counts it into every fence region and then diverges.)
+if {$side > 0} {
+    set cut 0
+    foreach row [$block getRows] {
+        if {[ord::dbu_to_microns [[$row getBBox] yMin]] < $band - 1e-6} continue
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set first [expr {[ord::microns_to_dbu $side] / $site_width}]
+        set count [expr {[ord::microns_to_dbu $row_width] / $site_width}]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block $name $site [expr {$first * $site_width}] $y $orient HORIZONTAL $count $site_width
+        incr cut
+    }
+    puts [format "floorplan: %d rows above the band cut to x %.3f to %.3f um" $cut $side [expr {$side + $row_width}]]
+}
+
 # Place the slices: south row R0, north row flipped so that every slice's
 # ports face the spine; column c holds slices c and c+4
 foreach entry $slices {
     lassign $entry index inst
     set column [expr {$index % 4}]
     set row [expr {$index / 4}]
-    set x [expr {$column * $column_pitch}]
+    set x [expr {$side + $column * $column_pitch}]
     if {$row == 0} {
         set y $band
         set orient R0
@@ -113,7 +144,7 @@ foreach corridor $corridors {
 foreach corridor $corridors {
     lassign $corridor name low high
     regexp {(\d+)\D*$} $name -> column
-    set column_left [expr {$column * $column_pitch}]
+    set column_left [expr {$side + $column * $column_pitch}]
     set fences [list \
         $foot_prefix [expr {max(0.0, round(($low - $foot_margin) / $x_step) * $x_step)}] $core_margin \
             [expr {min($die_width, round(($high + $foot_margin) / $x_step) * $x_step)}] [expr {$band - $slice_keepout}] \
@@ -159,8 +190,8 @@ foreach entry $slices {
 # Block M2 to M6 in the channels between the columns, outside the spine, so
 # that every net between the band and the spine climbs on M7
 for {set column 0} {$column < 3} {incr column} {
-    set left [expr {$column * $column_pitch + $slice_width}]
-    set right [expr {($column + 1) * $column_pitch}]
+    set left [expr {$side + $column * $column_pitch + $slice_width}]
+    set right [expr {$side + ($column + 1) * $column_pitch}]
     foreach layer {M2 M3 M4 M5 M6} {
         set tech_layer [[ord::get_db_tech] findLayer $layer]
         foreach {bottom top} [list $band $spine_bottom $spine_top [expr {$die_height - $core_margin}]] {
@@ -188,6 +219,7 @@ puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "channel_um %.3f" [expr {$column_pitch - $slice_width}]]
 puts $report [format "spine_um %.3f" $spine]
 puts $report [format "band_um %.3f" $band]
+puts $report [format "side_um %.3f" $side]
 foreach corridor [concat $corridors $scan_corridors] {
     puts $report [format "corridor %s %.3f %.3f %.3f %.3f %d" {*}$corridor]
 }

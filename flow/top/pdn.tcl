@@ -128,9 +128,7 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 set columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
-set rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
-set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
 set half [ord::microns_to_dbu [expr {$pad_size / 2.0}]]
 foreach net {VDD VSS} type {POWER GROUND} {
     set bterm [$block findBTerm $net]
@@ -147,6 +145,22 @@ foreach net {VDD VSS} type {POWER GROUND} {
         }
     }
 }
+# The M9 straps end at the last M8 strap of their net, short of the die edge,
+# so the rows of bumps are centred on the height that straps of both nets span
+set span_bottom 0
+set span_top [$die yMax]
+foreach net {VDD VSS} {
+    foreach strap $straps($net) {
+        lassign $strap left bottom right top
+        set span_bottom [expr {max($span_bottom, $bottom)}]
+        set span_top [expr {min($span_top, $top)}]
+    }
+}
+set span_bottom [ord::dbu_to_microns $span_bottom]
+set span_top [ord::dbu_to_microns $span_top]
+set rows [expr {int(($span_top - $span_bottom - $pad_size) / $bump_pitch) + 1}]
+set y0 [expr {($span_bottom + $span_top - ($rows - 1) * $bump_pitch) / 2.0}]
+puts [format "pdn: M9 straps of both nets span y %.3f to %.3f um" $span_bottom $span_top]
 for {set i 0} {$i < $columns} {incr i} {
     for {set j 0} {$j < $rows} {incr j} {
         set net [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
