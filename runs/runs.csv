@@ -30,3 +30,8 @@ hsd_top route 8,global_route,2.8,0.0,10.0,0,,
 hsd_top route 9,place,-449.7,-5367.3,-72.1,0,,4637.3
 hsd_top route 9,cts,9.3,0.0,4.9,,,
 hsd_top route 9,global_route,-74.1,-1642.3,10.0,0,,
+hsd_top route 10,place,-307.1,-100964.9,-31.6,0,,4716.3
+hsd_top route 10,cts,-35.0,-35.0,6.7,,,
+hsd_top route 10 first try,global_route,-61.0,-61.0,10.0,0,,
+hsd_top route 10,global_route,4.6,0.0,10.0,0,,
+hsd_top route 10,route,-9.7,-88.2,-35.0,,2827,5739.2

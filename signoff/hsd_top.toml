@@ -25,9 +25,12 @@ sdc = ["constraints/hsd_top/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# The top is placed and routed against its routing view of the slice abstract
+# (flow/top/routing_view.py: the M2-M6 obstructions merged into the area the top
+# blocks over every slice), so that view is the LEF the layout was made with
 [[macro]]
 name = "hsd_slice"
-lef = "build/hsd_slice/views/hsd_slice.lef"
+lef = "build/hsd_top/views/hsd_slice.lef"
 gds = "build/hsd_slice/final.gds"
 lib = { slow = "build/hsd_top/views/hsd_slice_ss.lib", typical = "build/hsd_top/views/hsd_slice_tt.lib", fast = "build/hsd_top/views/hsd_slice_ff.lib" }
 
@@ -73,6 +76,27 @@ input_pct = [0.0, 40.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# AXI4-Lite bits that the interface definition leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every write is a full word, as the port table of the interface definition says"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "each write is masked to its register's width, and the widest register (the 20-bit search mask of the core register block) ends at bit 19"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), as the interface definition says, so bit 0 is always 0"
 
 # Scan stitched by the flow, compared and simulated with the chains idle
 [[inserted]]

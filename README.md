@@ -13,9 +13,11 @@ under a top level (`hsd_top`), 64 SRAM macros in all.
 
 The picture shows one slice after routing and its ECO: signal wires on M3
 (green), M4 (yellow), M5 (red) and M6 (violet), with the four bank columns
-against the north (spine) edge. The top after placement is in
-runs/hsd_top_place.png, its corridors in runs/hsd_top_corridors.png, and the
-slice's IR maps in runs/hsd_slice_ir.png (sign-off run, 0.67%) and
+against the north (spine) edge. The routed top is in runs/hsd_top_route.png
+(route run 10: the slices as outlines, the M7 corridors over the south row,
+the band along the south edge and the spine between the rows), its placement
+in runs/hsd_top_place_r10.png, its corridors in runs/hsd_top_corridors.png,
+and the slice's IR maps in runs/hsd_slice_ir.png (sign-off run, 0.67%) and
 runs/hsd_slice_ir_first.png (before the corridor straps, 2.12%).
 
 ## Targets and results
@@ -26,36 +28,34 @@ top's corridor straps), which ends in SIGNOFF PASS and whose figures are in
 runs/signoff.csv and runs/slice_route.rst; the slice rebuilt from a clean
 build area on commit `efea02e` gave the same figures and again SIGNOFF PASS
 (runs/top_route.rst, route run 9). Bench, coverage and mutant
-figures of the top come from CI. The top's figures come from its flow runs in
-runs/top_route.rst, with estimated parasitics, and name their run in
-runs/runs.csv ("hsd_top route 7", commit `1f06497`, and "hsd_top route 8",
-commit `eccc58c`, which reran global routing with the reset load of
-`m_axis_cand_tvalid` moved before it, and "hsd_top route 9", commit
-`6ddceb8`, rebuilt with the slice's routing view). CI passed on a clean
-clone of commit `b72e492` (9 steps, 833 s while a 12-thread routing run
-shared the machine; 531 s alone on `4b04ffb`). Slack is at SS
-(0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
+figures of the top come from CI. The routed top's figures come from route
+run 10 (commit `0b3134d`, runs/top_route.rst and "hsd_top route 10" in
+runs/runs.csv): its flow stages, and the checks that its whole sign-off run
+(`signoff run signoff/hsd_top.toml -j 10`) had reported when this was
+recorded (runs/top_signoff.txt), and flat timing on that run's data.
+CI passed on a clean clone of commit `0b3134d` (9 steps, 532 s). Slack is at
+SS (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +9.3 ps after the clock tree (route 7 and 9), +2.8 ps with global-route parasitics (route 8), -74.1 ps (route 9, rejected by the stage) | sign-off; "hsd_top route 7", "hsd_top route 8", "hsd_top route 9" |
-| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top +10.0 ps at FF at global route | sign-off; "hsd_top route 8" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top -9.7 ps routed (sign-off, func and bist; 22 endpoints on the band's merge tree), +4.6 ps at global route; flat -9.7 ps | sign-off; "hsd_top route 10"; flat timing |
+| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top -35.0 ps at FF, -21.3 ps at TT routed (column 3 slices to the spine), -163.1 ps in shift mode at SS (scan_in[71]); flat -47.8 ps at FF | sign-off; flat timing |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 50.2 ps, port registers 30.7 ps (the clocks check passes); top port registers within 30.5 ps at SS after the tree | sign-off; "hsd_top route 7" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
-| SLVT share per level | at most 28% | slice 0.1% routed; top 0.39% at global route (138 of 35,777 cells) | own check (slice); "hsd_top route 7" |
+| SLVT share per level | at most 28% | slice 0.1% routed; top 0.6% routed (221 of 34,724 cells) | scripts/check_slvt.tcl; "hsd_top route 10" |
 | Partition utilization | 53% | 50.0% routed | sign-off |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um | top floorplan |
-| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top not detail-routed | runs/slice_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS (ir check passes); top not analysed | sign-off; runs/hsd_slice_ir.png |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (routed top) | scripts/check_channels.tcl, "hsd_top route 10" |
+| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 2,827 router violations left | runs/slice_route.rst; runs/top_route.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS (ir check passes); top VDD 57.77% worst, 0.45% average, on the band's top rail, which has no via to the grid | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 44.5% of bank-cycles by chip enable; every bank clock runs | test=virus |
 | Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks | sign-off |
-| Memory BIST | passes in simulation on the final netlist | slice gate-level simulation passes every run, BIST included; top not routed | sign-off (gatesim) |
-| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops) shift on its scan-stage netlist of route run 7 | scripts/scan_shift.py |
-| Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 34,386 at the top after its tree | sign-off; "hsd_top route 7" |
+| Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 10's final netlist) | sign-off (gatesim) |
+| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on its final netlist of route run 10 | scripts/scan_shift.py |
+| Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 34,724 at the routed top (the size check passes at both levels) | sign-off; "hsd_top route 10" |
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
 
@@ -64,40 +64,38 @@ rests on its typical-only view, so those figures are estimates.
 The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 (specification, section RTL freeze): from here on an RTL change needs a
 reason from a report, a review or a failing test. The slice is routed to GDS
-with its hand-off views and passes its whole sign-off run. The top has its
-scan chains, clock tree and a global route without overflow; route run 8
-met setup there (+2.8 ps), and route run 9, rebuilt with the slice's routing
-view, misses it by 74.1 ps, so its stage holds detailed routing back. On a
-copy of that database the routing view took detailed routing's first pass
-to 63 minutes on 12 threads, where route run 8 had not ended it after 4.3
-hours on 14. The pass leaves 73,421 violations, nearly all on M2 to M4 in
-the cell areas, and most of all in the south band, whose horizontal tracks
-the design fills to 60-70% where it is busiest. Detailed routing is the open
-step; the stage caps the router at three passes so that a run ends. Every open item is listed in `signoff/pending`
-with its figure.
+with its hand-off views and passes its whole sign-off run. Route run 10
+(commits `da3570e` and `0b3134d`) took the top through every stage for the
+first time: a die of 746.928 x 373.410 um whose south band (50.22 um) is
+sized for its horizontal wiring, placement, scan, clock tree, global route
+(overflow 0, +4.6 ps setup at SS, +10.0 ps hold at FF), detailed routing in
+four capped passes (1 h 58 min on 14 threads, 2,827 violations left), the
+ECO stage and GDS, and started a whole sign-off run of `signoff/hsd_top.toml`
+in every mode and corner (runs/top_route.rst, route run 10). That run had not
+ended when this was recorded (DRC, routing, IR, clocks and the last checks
+still running); every check it had failed by then is listed in
+`signoff/pending` with its figure, and it is not SIGNOFF PASS.
 
 Open items:
 
-- The top's detailed routing, ECO, GDS, IR analysis, gate-level simulation,
-  flat timing, scan shift on the final netlist and whole sign-off run. The
-  slow first pass of route runs 7 and 8 came from the routed slice
-  abstract's 7,500 obstruction rectangles a slice, which each router worker
-  over a corridor set up in full; the top now routes against a view of the
-  abstract whose obstructions on M2 to M6 are merged into the area it blocks
-  anyway (runs/top_route.rst, route run 9).
-- The top's global route of route run 9 misses setup by 74.1 ps at SS
-  (busy[4]_reg to u_plane_in.head_data through three long band wires), so
-  its stage does not write the database that detailed routing reads.
-- The south band carries 1,240 crossing nets at x = 560 um (60% of its free
-  M2 tracks, 70% of M4, 68% of M6) with no track reserve, and a global route
-  with a band reserve did not converge. The band's logic placement or the
-  floorplan must give the horizontal wiring room; the 2:1 die and the slice
-  height fix the band at 32.94 um. A slice at 53% utilization (160.704 x
-  155.520 um) would shrink the 2:1 die to 677.808 x 338.850 um and the band
-  to 15.66 um, under the floorplan's 25 um minimum.
-- The top's global placement with the column fences diverges once the
-  fenced regions finish, and falls back to a snapshot at overflow 0.19.
-  Neither a later timing-driven pass nor a smaller density step cured it.
+- The top's routing leaves 2,827 violations, nearly all in the upper 20 um
+  of the band within 10 um of the column feet's fence edges, where the
+  legalizer packs cells to 65-84% of the area; the GDS then has 300 shorts
+  (lvs); the drc and routing checks had not reported when this was recorded. The fix is in the placement
+  there (fence edges, padding or a density limit), not yet run.
+- Routed top timing: setup -9.7 ps at SS on the band's merge tree; hold
+  -35.0 ps at FF from the slices of column 3 to the spine registers above
+  them; shift-mode hold -163.1 ps at SS from scan_in[71]; slew over the
+  limit at 734 pins (the trst_n net, the column buses through the
+  corridors). The ECO list is empty: every repair reruns detailed routing
+  over the whole die (about 2 hours now).
+- Flat timing across the hierarchy fails in every mode (the same misses,
+  hold -47.8 ps at FF) and finds 5 unconstrained endpoints in shift mode.
+- `flow/top/route.tcl` says three passes, but `-droute_end_iter 3` runs four
+  (iterations 0 to 3); the comment changes with the stage's next run.
+- The top's IR drop: the upper VDD rail of the band's top row (y = 49.14 um)
+  has no via to the grid, since the band's M5 straps end at 48.62 um, so it
+  reads 57.77% drop (runs/hsd_top_ir.png, before any fix).
 - The slice is about twice the plan's 24,000 cells, and the chip about
   424,000 cells against about 206,000. The reason and the cell count for
   each LANES setting are in the specification, section Size.
