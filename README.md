@@ -30,9 +30,9 @@ build area on commit `efea02e` gave the same figures and again SIGNOFF PASS
 (runs/top_route.rst, route run 9). Bench, coverage and mutant
 figures of the top come from CI. The routed top's figures come from route
 run 10 (commit `0b3134d`, runs/top_route.rst and "hsd_top route 10" in
-runs/runs.csv): its flow stages, and the checks that its whole sign-off run
-(`signoff run signoff/hsd_top.toml -j 10`) had reported when this was
-recorded (runs/top_signoff.txt), and flat timing on that run's data.
+runs/runs.csv): its flow stages, and its whole sign-off run
+(`signoff run signoff/hsd_top.toml -j 10`, runs/top_signoff.txt), and flat
+timing on that run's data.
 CI passed on a clean clone of commit `0b3134d` (9 steps, 532 s). Slack is at
 SS (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
@@ -47,12 +47,12 @@ rests on its typical-only view, so those figures are estimates.
 | Partition utilization | 53% | 50.0% routed | sign-off |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (routed top) | scripts/check_channels.tcl, "hsd_top route 10" |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 2,827 router violations left | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS (ir check passes); top VDD 57.77% worst, 0.45% average, on the band's top rail, which has no via to the grid | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS (ir check passes); top VDD 57.77% worst, 0.45% average, on the band's top rail, which has no via to the grid; VSS 2.02% worst, inside slice 2 (the ir check fails both) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 44.5% of bank-cycles by chip enable; every bank clock runs | test=virus |
-| Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks | sign-off |
+| Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks; die 371.7 mW (route run 10) | sign-off |
 | Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 10's final netlist) | sign-off (gatesim) |
 | Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on its final netlist of route run 10 | scripts/scan_shift.py |
 | Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 34,724 at the routed top (the size check passes at both levels) | sign-off; "hsd_top route 10" |
@@ -70,18 +70,19 @@ first time: a die of 746.928 x 373.410 um whose south band (50.22 um) is
 sized for its horizontal wiring, placement, scan, clock tree, global route
 (overflow 0, +4.6 ps setup at SS, +10.0 ps hold at FF), detailed routing in
 four capped passes (1 h 58 min on 14 threads, 2,827 violations left), the
-ECO stage and GDS, and started a whole sign-off run of `signoff/hsd_top.toml`
-in every mode and corner (runs/top_route.rst, route run 10). That run had not
-ended when this was recorded (DRC, routing, IR, clocks and the last checks
-still running); every check it had failed by then is listed in
-`signoff/pending` with its figure, and it is not SIGNOFF PASS.
+ECO stage and GDS, and a whole sign-off run of `signoff/hsd_top.toml` in every
+mode and corner (runs/top_route.rst, route run 10). That run ends in SIGNOFF
+FAIL: its failed checks failed only on stale pending rows, now removed, and
+ten checks stay open (structure, macros, routing, ir, drc, lvs, slack,
+clocks, electrical, record), each listed in `signoff/pending` with its
+figure.
 
 Open items:
 
 - The top's routing leaves 2,827 violations, nearly all in the upper 20 um
   of the band within 10 um of the column feet's fence edges, where the
   legalizer packs cells to 65-84% of the area; the GDS then has 300 shorts
-  (lvs); the drc and routing checks had not reported when this was recorded. The fix is in the placement
+  (lvs) and breaks 11 rules of the deck there (drc, 570 of 2,850 windows). The fix is in the placement
   there (fence edges, padding or a density limit), not yet run.
 - Routed top timing: setup -9.7 ps at SS on the band's merge tree; hold
   -35.0 ps at FF from the slices of column 3 to the spine registers above
