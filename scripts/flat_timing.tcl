@@ -123,7 +123,8 @@ puts "flat_timing: $name: [llength $unannotated] unannotated and [llength $parti
 
 # Count unconstrained endpoints
 # An endpoint that the SDC reaches only through false paths has no path left to time, so it is
-# listed apart and not counted.
+# listed apart and not counted. So is one reached only from an unclocked port under
+# set_max_delay (the reset bypass in shift mode), which check_setup counts as unconstrained.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
@@ -131,11 +132,14 @@ set listed 0
 regexp {There (?:is|are) (\d+) unconstrained endpoints?} $unconstrained -> listed
 set endpoints {}
 set excepted {}
+set bounded {}
 foreach line [split $unconstrained \n] {
   if {![regexp {^  (\S+)$} $line -> endpoint]} continue
   set object [expr {[string first / $endpoint] >= 0 ? [get_pins -quiet $endpoint] : [get_ports -quiet $endpoint]}]
   if {$object ne "" && ![llength [find_timing_paths -to $object -unconstrained -path_delay max]]} {
     lappend excepted $endpoint
+  } elseif {$object ne "" && [llength [find_timing_paths -to $object -path_delay max]]} {
+    lappend bounded $endpoint
   } else {
     lappend endpoints $endpoint
   }
@@ -145,8 +149,10 @@ puts $report "Unconstrained endpoints: [llength $endpoints]"
 foreach endpoint $endpoints { puts $report " $endpoint" }
 puts $report "Endpoints reached only through false paths: [llength $excepted]"
 foreach endpoint $excepted { puts $report " $endpoint" }
+puts $report "Endpoints bounded only by set_max_delay: [llength $bounded]"
+foreach endpoint $bounded { puts $report " $endpoint" }
 close $report
-if {[llength $endpoints] + [llength $excepted] != $listed} {
+if {[llength $endpoints] + [llength $excepted] + [llength $bounded] != $listed} {
   lappend failures "cannot read the unconstrained endpoint report of check_setup"
 } elseif {[llength $endpoints]} {
   lappend failures "[llength $endpoints] unconstrained endpoints, first [lindex $endpoints 0],\

@@ -24,14 +24,19 @@ set clock_wire_layer M5
 set clock_layers M4-M7
 set slice_clock_pin clk
 set clock_trunk_step 180.0
+set clock_sink_reach 60.0
 set balance_rounds 12
 set balance_step 10.0
 set control_pad_limit 30
 
 # Timing repair
-# Hold is repaired with both corners loaded, with the slice's margin.
-set setup_margin 5
-set hold_margin 10
+# Hold is repaired with both corners loaded. Detailed routing cost 14 ps of setup and 45 ps
+# of hold at FF against global route (route run 10), from longer clock and data wires, so
+# both margins cover that. Slew and capacitance keep a quarter of their limits in hand,
+# since the routed corridor buses broke the slew limit by up to 25% where repair had met it.
+set setup_margin 15
+set hold_margin 45
+set electrical_margin 25
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_vts {L R SL}
 

@@ -35,10 +35,17 @@ proc report_corners {stage channel} {
 # Their own switching is never timed, because every mode holds them. With test_mode free,
 # the reset synchronizers' bypass passes the reset pins straight into the core, a path that
 # only the shift mode has and that never carries a functional reset, so it is cut here.
+# The functional SDC also cuts the scan ports, which hid their shift-mode hold from repair
+# (route run 10: -163.1 ps from scan_in[71] at SS). Their -min budgets are the same in every
+# mode, so hold is timed again here; setup stays cut, since the chain ends never run at 1 GHz.
 proc free_mode_selects {selects bypassed} {
   unset_case_analysis [get_ports $selects]
   set_false_path -from [get_ports $selects]
   set_false_path -from [get_ports $bypassed]
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  unset_path_exceptions -to [get_ports {scan_out[*]}]
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # Write each clock's insertion delay and spread at the top's own registers, and the worst

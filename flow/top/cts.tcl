@@ -163,6 +163,48 @@ set tap_names [lmap net [dict values $taps] {$net getName}]
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -repair_clock_nets -dont_use_dummy_load -clk_nets [concat $tap_names $other_nets]
 
+# Buffer the distant sinks of the other clocks
+# The builder hangs the BIST done synchronizer, 130 um east of the TAP beside bist_done_reg,
+# on a tck leaf at the TAP: 138 ps clock slew at TT against the 60 ps limit (route run 10).
+# Repair leaves clock nets alone, so sinks beyond the reach of their leaf driver move onto a
+# clock buffer at their centre.
+proc buffer_far_sinks {net} {
+  global clock_sink_reach
+  set driver [$net getFirstOutput]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL"} {
+      buffer_far_sinks [$output getNet]
+      continue
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $clock_sink_reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} return
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $far]
+  set feed [add_clock_buffer [$net getName]_far [ord::dbu_to_microns [expr {$sum_x / $count}]] \
+    [ord::dbu_to_microns [expr {$sum_y / $count}]] $net]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  puts "cts: $count sinks of [$net getName] on a clock buffer of their own"
+}
+foreach port {axil_clk tck} { buffer_far_sinks [[$block findBTerm $port] getNet] }
+
 # Balance the taps
 # Each tap's tree has its own depth, and the spine taps hang on a corridor's length of wire,
 # so an early tap gets clock buffers in front of it until its registers' mean arrival at SS

@@ -40,7 +40,7 @@ puts $summary "# before repair"
 report_corners global_route $summary
 
 # Repair slew and capacitance, then legalize and route the changed nets
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

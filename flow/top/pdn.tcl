@@ -72,8 +72,12 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # Reach each slice's M6 supply pins through V6 to the M7 straps above
+# The rows stop at the slice keep-out, so a halo of the same size ends the M5 straps there
+# and leaves the outer rail of the band's top row and of the spine's lowest row without a via
+# (route run 10: 57.8% drop). A row less of halo above and below lets the straps reach them.
+set rail_halo [expr {$slice_keepout - $row_height}]
 define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
-    -halo [lrepeat 4 $slice_keepout]
+    -halo [list $slice_keepout $rail_halo $slice_keepout $rail_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # Build

@@ -21,6 +21,13 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # placement already at overflow 0.2, and the placer then diverges.
 puts "place: [llength [get_cells *]] instances"
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+
+# Split the tie cells
+# Synthesis maps every constant to one tie cell of each kind, and repair_design skips nets
+# driven by a constant, so the one TIEHI drove 98 set pins at 1.33 ns slew at SS (route run 10).
+repair_tie_fanout [get_lib_pins */[join $tie_high /]]
+repair_tie_fanout [get_lib_pins */[join $tie_low /]]
+
 estimate_parasitics -placement
 puts "place: global placement done"
 report_worst_slack -max -digits 1
@@ -34,16 +41,50 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
 puts "place: repaired design"
 
-# Legalize. Repair buffers on a column bus can land over a slice, up to
-# half a slice height from the nearest row, and cells outside a fence may
-# start inside it, so let them move that far (um).
-detailed_placement -max_displacement $max_displacement
-optimize_mirroring
+# Move repair buffers off the south row into its corridors
+# Repair buffers a net that climbs between the band and the spine along its straight line,
+# over a slice where no row is, and the legalizer would then stack the buffers at the nearest
+# row. Each goes instead into its column's corridor, in the same order across, at the band's
+# or the spine's edge, whichever is nearer.
+set moved 0
+foreach slice [$block getInsts] {
+  set corridor [odb::dbStringProperty_find $slice corridor]
+  if {$corridor eq "NULL"} continue
+  lassign [$corridor getValue] low high
+  set box [$slice getBBox]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    set left [ord::microns_to_dbu $low]
+    set right [expr {[ord::microns_to_dbu $high] - [$master getWidth]}]
+    set new_x [expr {$left + ($x - [$box xMin]) * ($right - $left) / ([$box xMax] - [$box xMin])}]
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set new_y [expr {[$box yMin] - [ord::microns_to_dbu $slice_keepout] - [$master getHeight]}]
+    } else {
+      set new_y [expr {[$box yMax] + [ord::microns_to_dbu [expr {$slice_keepout + $spine_free}]]}]
+    }
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+puts "place: moved $moved repair cells from the south row into its corridors"
 
-# Drop the column fences once the cells are legal. check_placement stops on
-# a range error while regions are present, and later stages need none.
+# Drop the column fences before legalizing
+# The fences have kept each column's stages in place through global placement. Kept for
+# legalizing, they would push every repair buffer inside a fence out to its edge, where cells
+# then filled 65 to 84% of the band's 10 um bins and detailed routing stalled (route run 10).
+# check_placement also stops on a range error while regions are present.
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# Legalize
+# Moved cells may stand up to half a slice height from the nearest row (um).
+detailed_placement -max_displacement $max_displacement
+optimize_mirroring
 check_placement -verbose
 puts "place: placement legal"
 
