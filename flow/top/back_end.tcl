@@ -31,13 +31,14 @@ set control_pad_limit 30
 
 # Timing repair
 # Hold is repaired with both corners loaded. Detailed routing cost 14 ps of setup and 45 ps
-# of hold at FF against global route (route run 10), from longer clock and data wires, so
-# the margins grow. A hold margin of 45 ps put 8,738 endpoints, most of them scan inputs,
-# under repair after the tree, which stopped at its buffer limit (RSZ-0060); 20 ps is used.
+# of hold at FF against global route (route run 10), from longer clock and data wires. Setup
+# gets the larger margin. Hold cannot: after the tree, 121 endpoints lie within 10 ps of a
+# hold miss but 5,113 within 20 ps, 4,608 of them scan inputs, and at 20 or 45 ps the tree
+# stage's repair stopped at its buffer limit (RSZ-0060).
 # Slew and capacitance keep a quarter of their limits in hand, since the routed corridor
 # buses broke the slew limit by up to 25% where repair had met it.
 set setup_margin 15
-set hold_margin 20
+set hold_margin 10
 set electrical_margin 25
 set hold_buffer BUFx2_ASAP7_75t_R
 set repair_vts {L R SL}
