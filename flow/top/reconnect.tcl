@@ -25,16 +25,25 @@ proc reconnect_loads {block fixes stage} {
     if {$inst eq "NULL"} { error "$stage: no instance for $pin" }
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     if {$iterm eq "NULL"} { error "$stage: no pin $pin" }
-    set old_net [$iterm getNet]
     set new_net [$block findNet $net_name]
     if {$new_net eq "NULL"} { error "$stage: no net $net_name" }
-    if {[[buffer_root $old_net] getName] ne [[buffer_root $new_net] getName]} {
-      error "$stage: [$old_net getName] and $net_name are not the same signal"
+    set root [[buffer_root $new_net] getName]
+
+    # Follow a pin swap: repair may have moved the signal to another input of the cell
+    if {[[buffer_root [$iterm getNet]] getName] ne $root} {
+      foreach other [$inst getITerms] {
+        if {![$other isInputSignal] || [$other getNet] eq "NULL"} continue
+        if {[[buffer_root [$other getNet]] getName] eq $root} { set iterm $other }
+      }
+    }
+    set old_net [$iterm getNet]
+    if {[[buffer_root $old_net] getName] ne $root} {
+      error "$stage: no input of [$inst getName] carries the signal of $net_name"
     }
     $iterm disconnect
     $iterm connect $new_net
     lappend touched $old_net $new_net
-    puts "$stage: $pin moved from [$old_net getName] to $net_name"
+    puts "$stage: [$inst getName]/[[$iterm getMTerm] getName] moved from [$old_net getName] to $net_name"
   }
   return $touched
 }
