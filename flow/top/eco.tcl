@@ -98,6 +98,9 @@ puts "eco: [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 clear_global_router $clock_layers
 set violations 0
+
+# Route on the route stage's thread count, since the router visits the whole die
+set_thread_count 14
 for {set attempt 1} {[dict size $nets]} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]

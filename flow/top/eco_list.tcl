@@ -1,10 +1,10 @@
 # Top ECO fixes on the routed database
 
 # Repairs to run on the routed top: any of setup and hold
-# None for now: any change on the routed top sends the router through a whole first pass
-# again (about 2.3 hours on 14 threads), and the global-route stage closed setup (+2.8 ps)
-# and hold (+10.0 ps) before routing. A miss on the routed top is listed, not repaired here.
-set eco_repairs {}
+# Route run 11 routed with 133 violations and met setup (+26.1 ps at SS), but missed hold by up
+# to 59.0 ps at FF from the slices of column 3 to the spine registers above them, whose clock
+# climbs the corridor on 100 ps of wire at FF. Hold is repaired here, with setup kept.
+set eco_repairs {hold}
 
 # Delay buffers on hold endpoints that repair leaves, as {load_pin buffer_cell} pairs
 set eco_hold_buffers {}
