@@ -38,3 +38,4 @@ hsd_top route 10,route,-9.7,-88.2,-35.0,,2827,5739.2
 hsd_top route 11,place,-307.1,-100964.9,-31.6,0,,4723.1
 hsd_top route 11,cts,-9.1,-9.1,7.4,,,
 hsd_top route 11,global_route,15.2,0.0,10.0,0,,
+hsd_top route 11,route,26.1,0.0,-59.0,,133,5745.2
