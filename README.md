@@ -87,7 +87,8 @@ Open items:
 - Routed top hold: -59.0 ps at FF from the slices of column 3 to the spine
   registers above them, whose clock climbs the corridor on 100.8 ps of wire
   at FF, and -5.4 ps at the AXI4-Lite output ports. The ECO stage's hold
-  round on route run 11 had not ended when these records were written.
+  round on route run 11 (337 buffers) was routing again after a pin without
+  an access point (DRT-1231) when these records were written.
 - Route run 11 has had no whole sign-off run, so its fixes for IR drop (the
   band's top VDD rail and the spine's lowest rail now reach the grid), slew
   (the tie cells, 25% repair margins), clock slew (the TAP's done
