@@ -34,7 +34,7 @@ route 11" in runs/runs.csv), which has had no whole sign-off run yet. The
 top's sign-off figures (power, IR, gate-level simulation, DRC, LVS) and flat
 timing still come from route run 10's whole run (commit `0b3134d`,
 `signoff run signoff/hsd_top.toml -j 10`, runs/top_signoff.txt).
-CI passed on a clean clone of commit `fa0daf7` (9 steps, 569 s). Slack is at
+CI passed on clean clones of commits `fa0daf7` (9 steps, 569 s) and `ea1c928` (9 steps, 662 s). Slack is at
 SS (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
 rests on its typical-only view, so those figures are estimates.
 
