@@ -420,28 +420,40 @@ the spine. Column c holds slice c in the south row and slice c+4 in the north
 row, and the column's registers sit in the spine between them.
 
 The slice outline follows from its area. The first synthesis of the full
-slice replaced the plan's estimate of 24,000 cells.
+slice replaced the plan's estimate of 24,000 cells, and the first routed slice
+(route run 2) gave the growth from synthesis to layout.
 
 ============================================================= ============
 Item                                                          Value
 ============================================================= ============
 Synthesized slice logic, 44,130 cells (LEF area)              5,892 um2
-Logic after scan, repair, clock tree and hold buffers (x 1.3) 7,660 um2
+Logic after scan, repair, clock tree, hold buffers and taps   7,022 um2
+(x 1.19, the routed slice of route run 2)
 Eight banks of 16.72 x 42.0 um                                5,618 um2
-Core at 53% utilization                                       25,052 um2
-Slice die, aspect 1.1, on the tracks' common period           169.344 x 155.520 um
+Core at 53% utilization                                       23,829 um2
+Slice width (spine-edge pins and four bank columns)           169.344 um
+Slice height from the area, on the tracks' common period      146.880 um
+Slice die                                                     24,873 um2
 ============================================================= ============
+
+The width stays where the first layout put it, because the spine edge carries
+the slice's 408 pins and the bank block its four columns and two pin channels.
+The cut to 53% is taken from the height, from the rows below the logic that
+the first layout at 155.520 um left empty. Both sides are multiples of the
+tracks' common period (1.728 um across, 8.640 um up), so a mirrored copy still
+lands on the top's tracks.
 
 The die follows from the slices and from the band's wiring. The band carries
 the plane bus and the columns' buses along the die, on the horizontal layers
-M2, M4 and M6; at 32.940 um (the height that a 2:1 die over the slice row left)
-their global route filled 60 to 70% of those tracks (route run 9). The band is
-therefore 50 um or more high. Two rows of slices, the 11.880 um spine, a
-50.220 um south band and a row's margin give 373.410 um, so the 2:1 die is
-746.928 x 373.410 um. Four slices and three channels of 11.664 um take
-712.368 um of that width; the slice row is centred, and the 17.280 um strip at
-each side of it is kept free of cells above the band. Every channel between
-slices, the spine included, is at most 12 um wide.
+M2, M4 and M6; at 32.940 um (the height that a 2:1 die over the slice row left
+at the first outline) their global route filled 60 to 70% of those tracks
+(route run 9). The band is therefore 50 um or more high. Two rows of slices,
+the 11.880 um spine, a 50.220 um south band and a row's margin give 356.130 um,
+so the 2:1 die is 712.368 x 356.130 um (253,696 um2). Four slices and three
+channels of 11.664 um take exactly that width, so the die has no side strips.
+Every channel between slices, the spine included, is at most 12 um wide. The
+die's goal of 260,000 um2 leaves the band about 4 um to grow, since the die
+stays at 2:1 and its width grows twice as fast.
 
 Inside a slice the eight banks sit next to the spine edge, where the load bus
 enters. They form four columns of two banks. The columns face each other in
@@ -456,7 +468,7 @@ Pins
 ================== ====== ============ ====================================
 Edge               Pins   Edge length  Use at 0.192 um (four M5 tracks)
 ================== ====== ============ ====================================
-Die, south         591    747 um       113 um
+Die, south         591    712 um       113 um
 Slice, spine       408    169 um       78 um
 ================== ====== ============ ====================================
 
@@ -514,16 +526,17 @@ Timing across the slice boundary
 Every slice port is registered inside the slice next to its pin, and every
 column register in the spine is within 20 um of the pins it drives. A
 boundary path therefore has one flip-flop at each end and a short wire between.
-The 1.0 ns cycle, less 30 ps of setup uncertainty, is shared equally.
+The outside of each boundary path gets 40% of the 1.0 ns cycle, and the
+inside the rest less 30 ps of setup uncertainty.
 
 ========================== ========= ==========================================
 Budget                     Value     Derivation
 ========================== ========= ==========================================
-Slice input delay          0.50 ns   Spine register clock-to-output and wire,
-                                     about 0.12 ns, and up to 0.38 ns of clock
+Slice input delay          0.40 ns   Spine register clock-to-output and wire,
+                                     about 0.12 ns, and up to 0.28 ns of clock
                                      skew between the levels
-Slice output delay         0.50 ns   Same path in the other direction
-Inside the slice           0.47 ns   Pin to edge register, about 0.15 ns
+Slice output delay         0.40 ns   Same path in the other direction
+Inside the slice           0.57 ns   Pin to edge register, about 0.15 ns
 ========================== ========= ==========================================
 
 The top's port budgets are those of the specification, 450 ps for the plane
@@ -558,8 +571,9 @@ The bank Liberty charges 1.345 pJ on each clock edge and 129 uW of leakage,
 which is 2.82 mW for a clocked bank and 0.13 mW for a stopped one, and covers
 the 2.5 mW and 0.1 mW of the specification. Bank clocks are gated per slice, so
 every bank of an active slice counts at the clocked figure. A first sheet
-estimate of about 2.6 W/mm2 gives 0.48 W on the die, of which the banks take
-181 mW. At 1.25 times and 0.7 V that is about 24 mA per VDD bump (estimate).
+estimate of about 2.6 W/mm2 gives 0.66 W on the 712 x 356 um die, of which the banks take
+181 mW. At 1.25 times and 0.7 V that is about 24 mA per VDD bump (estimate), and
+route run 10's sign-off run measured 371.7 mW, which gives about 14 mA on each of the 49 VDD bumps.
 The hot spots are expected over each slice's bank block, where the crossbar
 needs the M5 and M6 tracks that added straps would take.
 

@@ -33,3 +33,8 @@ ir_drop_pct = 0.8
 # The power virus is the IR workload
 [power]
 workload = "test=virus"
+
+# Outline at 53% partition utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 24993

@@ -95,3 +95,8 @@ max = 1.5
 [[goal]]
 figure = "bench_read_to_rank_cycles"
 max = 12
+
+# 2:1 die over the slices at their 53% outline, fixed at RTL freeze, with room for the band to grow by about 3 um
+[[goal]]
+figure = "die_area_um2"
+max = 260000

@@ -21,11 +21,13 @@ set dont_use_cells {
 }
 
 # Floorplan
-# The outline holds the synthesized logic grown by 1.3 for scan, repair, tree and hold
-# buffers, beside the banks, at the partition utilization.
+# The outline holds the synthesized logic grown for scan, repair, tree and hold buffers,
+# beside the banks, at the partition utilization. The routed slice of route run 2 grew its
+# 5,892 um2 of synthesized logic to 7,022 um2 with taps (1.19 times). The width carries the
+# spine-edge pins and the four bank columns, so the height takes the area.
 set target_utilization 0.53
-set growth_factor 1.3
-set aspect_ratio 1.1
+set growth_factor 1.19
+set width_steps 98
 set core_margin_x 1.08
 set core_margin_y 2.16
 set width_step 1.728

@@ -27,12 +27,12 @@ puts [format "floorplan: synthesized cells %.1f um2, banks %.1f um2" $cell_area 
 
 # Size the core for the grown logic at the target utilization
 # Die sides are multiples of the tracks' common period (1.728 um across, 8.64 um up), so that
-# a mirrored copy still lands on the top's tracks. The height is rounded first, and the width
-# then taken from the area, to keep the utilization at its target.
+# a mirrored copy still lands on the top's tracks. The width is fixed, and the height is
+# taken from the area and rounded to the nearest period.
 set core_area [expr {($growth_factor * $cell_area + $bank_area) / $target_utilization}]
-set die_height [expr {round((sqrt($core_area / $aspect_ratio) + 2 * $core_margin_y) / $height_step) * $height_step}]
-set core_width [expr {$core_area / ($die_height - 2 * $core_margin_y)}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin_x) / $width_step) * $width_step}]
+set die_width [expr {$width_steps * $width_step}]
+set core_height [expr {$core_area / ($die_width - 2 * $core_margin_x)}]
+set die_height [expr {round(($core_height + 2 * $core_margin_y) / $height_step) * $height_step}]
 set core_box [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
 puts [format "floorplan: core %.0f um2 needed, die %.3f x %.3f um" $core_area $die_width $die_height]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t
