@@ -105,7 +105,8 @@ proc add_clock_buffer {name x y input_net} {
 # buffers over the slices, where the legalizer moved them up to 100 um: the registers' clock
 # then spread over 500 ps. Here the trunk runs in the band from the port to the die's centre
 # and splits evenly to the four columns. Each column feeds one tap amid its band registers
-# and one in the spine above its corridor, and the builder makes a tree below each tap.
+# and a node in the spine above its corridor, which feeds the spine registers' tap and later
+# the slices, and the builder makes a tree below each tap.
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
 set port_x [ord::dbu_to_microns $port_x]
 set trunk_y [expr {$band_top / 2.0}]
@@ -128,13 +129,17 @@ foreach half {west east} first {0 2} {
       set group ${strip}_$column
       set x $corridor_x
       set y $spine_y
+      set feed $column_net
       if {$strip eq "band"} {
         set sum 0.0
         foreach sink [dict get $groups $group] { set sum [expr {$sum + [lindex [$sink getAvgXY] 1]}] }
         set x [ord::dbu_to_microns [expr {round($sum / [llength [dict get $groups $group]])}]]
         set y $trunk_y
+      } else {
+        set feed [add_clock_buffer clk_climb_$column $x $y $column_net]
+        dict set climbs $column $feed
       }
-      set tap_net [add_clock_buffer clk_$group $x $y $column_net]
+      set tap_net [add_clock_buffer clk_$group $x $y $feed]
       foreach sink [dict get $groups $group] {
         $sink disconnect
         $sink connect $tap_net
@@ -143,7 +148,7 @@ foreach half {west east} first {0 2} {
     }
   }
 }
-puts "cts: clk trunk of [expr {$hops + 7}] buffers feeds [dict size $taps] taps"
+puts "cts: clk trunk of [expr {$hops + 11}] buffers feeds [dict size $taps] taps"
 
 # Find the other clocks' nets, the TAP's inverted clock included
 set other_nets {}
@@ -260,13 +265,14 @@ dict for {group mean} $means {
 }
 puts [format "cts: %d buffers balance the taps to %.1f ps" $pads $target]
 
-# Hang the slices on the trunk
+# Hang the slices on their column's spine node
 # A slice's flops are clocked its view's latency after its clk pin, so the pin must be
-# clocked that much before the top's registers, earlier than any node near the spine. Each
-# column gets a slice tap in the spine beside its two slices' clk pins, fed from the trunk
-# node that brings it closest to the target without being late. When even the best node is
-# late, every register tap is delayed by as much, and the slice taps are then delayed to
-# meet the new target.
+# clocked that much before the top's registers. Each column's slices share the climb through
+# the corridor with the spine registers that they talk to. Fed from an earlier trunk node,
+# their clock took a wire of its own to the spine, which at FF ran 75 ps ahead of the
+# registers' clock (hold -59.0 ps in route run 11): wires slow down less than cells
+# from SS to FF. The slice tap then stands late, and every register tap is delayed by as
+# much.
 proc pin_arrival {pins} {
   estimate_parasitics -placement
   set total 0.0
@@ -279,12 +285,6 @@ proc pad_buffer {tap index} {
   lassign [$tap getLocation] x y
   $input disconnect
   $input connect [add_clock_buffer clk_pad_$index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $feed]
-}
-set trunk_nets {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_(root|trunk_\d+|west|east|column_\d+)$} [$inst getName]]} {
-    lappend trunk_nets [[$inst findITerm Y] getNet]
-  }
 }
 set clock_mean [mean_clock_arrival clk ss]
 set target [expr {$clock_mean - $slice_latency}]
@@ -303,28 +303,17 @@ for {set column 0} {$column < [llength $columns]} {incr column} {
     lappend iterms $iterm
     set sum [expr {$sum + [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]}]
   }
-  set tap_net [add_clock_buffer clk_slices_$column [expr {$sum / [llength $iterms]}] $spine_y [lindex $trunk_nets 0]]
+  set climb [dict get $climbs $column]
+  set tap_net [add_clock_buffer clk_slices_$column [expr {$sum / [llength $iterms]}] $spine_y $climb]
   set tap [[$tap_net getFirstOutput] getInst]
   foreach iterm $iterms {
     $iterm connect $tap_net
     lappend pins [get_pins "[[$iterm getInst] getName]/$slice_clock_pin"]
   }
-  set input [$tap findITerm A]
-  set best ""
-  foreach net $trunk_nets {
-    $input disconnect
-    $input connect $net
-    set offset [expr {[pin_arrival $pins] - $target}]
-    set early [expr {$offset <= $balance_step}]
-    if {$best eq "" || ($early && (!$best_early || $offset > $best_offset)) || (!$early && !$best_early && $offset < $best_offset)} {
-      lassign [list $net $offset $early] best best_offset best_early
-    }
-  }
-  $input disconnect
-  $input connect $best
+  set offset [expr {[pin_arrival $pins] - $target}]
   dict set slice_taps $column [list $tap $pins]
-  set lateness [expr {max($lateness, $best_offset)}]
-  puts [format "cts: slices of column %d on %s, %+.1f ps from the target" $column [$best getName] $best_offset]
+  set lateness [expr {max($lateness, $offset)}]
+  puts [format "cts: slices of column %d on %s, %+.1f ps from the target" $column [$climb getName] $offset]
 }
 if {$lateness > $balance_step} {
   set goal [expr {$clock_mean + $lateness}]
