@@ -76,10 +76,27 @@ set side_count [expr {$pin_count - [llength $bits(plane)]}]
 puts [format "pin_order: %d pins on a %.3f um edge, %d M5 tracks (%.1f a pin)" \
     $pin_count $edge $tracks [expr {double($tracks) / $pin_count}]]
 
+# Keep the pins clear of the M5 strap pairs
+# The straps run down to the bottom rails, and their ends and V4 cuts lie within a pin's
+# length. Pins on or beside a strap left 108 router violations along the edge (route run
+# 11), so each pin takes a track at least strap_clearance from every pair.
+set strap_clearance 0.1
+set strap_pitch [dict get $m5_strap -pitch]
+set strap_width [dict get $m5_strap -width]
+set blocked_low [expr {[dict get $m5_strap -offset] - $strap_width / 2 - $strap_clearance}]
+set blocked_width [expr {2 * $strap_width + [dict get $m5_strap -spacing] + 2 * $strap_clearance}]
+proc clear_of_straps {x} {
+    upvar #0 strap_pitch pitch blocked_low low blocked_width width
+    set into [expr {fmod($x - $low + 100 * $pitch, $pitch)}]
+    return [expr {$into >= $width}]
+}
+
 # Centre the plane bus under the four columns and give it the widest pitch
-# that leaves room east of it for the other interfaces
+# that leaves room east of it for the other interfaces; the side groups
+# stretch by the tracks that the straps take
 set side_pitch [expr {$side_tracks * $m5_pitch}]
-set side_length [expr {$side_count * $side_pitch + ([llength $groups] - 1) * $group_gap}]
+set side_length [expr {($side_count * $side_pitch + $blocked_width * $side_count * $side_pitch / $strap_pitch) \
+    + ([llength $groups] - 1) * $group_gap}]
 set centre [expr {($die_left + $die_right) / 2.0}]
 set plane_room [expr {$die_right - $edge_margin - $side_length - $centre}]
 set plane_tracks [expr {int(2.0 * $plane_room / ([llength $bits(plane)] - 1) / $m5_pitch)}]
@@ -96,17 +113,41 @@ proc on_track {x} {
     return [expr {$offset + round(($x - $offset) / $pitch) * $pitch}]
 }
 
+# Move a track east of the straps, or to the nearest clear track
+proc next_clear {x} {
+    upvar #0 m5_pitch pitch
+    while {![clear_of_straps $x]} { set x [expr {$x + $pitch}] }
+    return $x
+}
+proc nearest_clear {x} {
+    upvar #0 m5_pitch pitch
+    for {set step 0} {1} {incr step} {
+        foreach candidate [list [expr {$x - $step * $pitch}] [expr {$x + $step * $pitch}]] {
+            if {[clear_of_straps $candidate]} { return $candidate }
+        }
+    }
+}
+
 # Place the pins
+# The plane bus keeps its pitch, each pin on the clear track nearest its place. The other
+# groups run on from clear track to clear track.
 set x [on_track [expr {$centre - ([llength $bits(plane)] - 1) * $plane_pitch / 2.0}]]
-set first_x $x
+set first_x [nearest_clear $x]
 foreach group $groups {
     set pitch [expr {$group eq "plane" ? $plane_pitch : $side_pitch}]
+    set ideal $x
+    set x [expr {$group eq "plane" ? [nearest_clear $x] : [next_clear $x]}]
     set group_start $x
     foreach bit $bits($group) {
         place_pin -pin_name $bit -layer $pin_layer -location [list $x [expr {$pin_length / 2}]] \
             -pin_size [list 0.024 $pin_length] -force_to_die_boundary -placed_status
         set last_x $x
-        set x [expr {$x + $pitch}]
+        if {$group eq "plane"} {
+            set ideal [expr {$ideal + $pitch}]
+            set x [nearest_clear $ideal]
+        } else {
+            set x [next_clear [expr {$x + $pitch}]]
+        }
     }
     puts [format "pin_order: %-6s %3d pins from x = %7.3f to %7.3f um" \
         $group [llength $bits($group)] $group_start $last_x]
