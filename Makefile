@@ -45,7 +45,8 @@ kit: $(KIT_LIBS)
 define input_hash
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@if cmp -s $@.new $@; then rm -f $@.new; echo "$(basename $@): kept, inputs unchanged"; \
+	 else mv $@.new $@; echo "$(basename $@): reruns, inputs changed"; fi
 endef
 
 SYNTH_INPUTS := $(SLICE_RTL) flow/slice/synth.tcl $(FLOW_COMMON)
@@ -60,6 +61,7 @@ GLOBAL_ROUTE_INPUTS := $(SLICE)/cts.odb flow/slice/global_route.tcl $(SLICE_SDC)
 ROUTE_INPUTS := $(SLICE)/global_route.odb flow/slice/route.tcl $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
 GDS_INPUTS := $(SLICE)/final.def flow/slice/gds.py $(KIT_DIR)/KLayout/asap7.lyt
 ABSTRACT_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/abstract.tcl flow/slice/timing_model.tcl \
+  flow/slice/view_ocv.py \
   $(SLICE_SDC) $(FLOW_COMMON) $(BACK_END)
 ECO_INPUTS := $(SLICE)/route.odb $(SLICE)/route.spef flow/slice/eco.tcl flow/slice/eco_list.tcl $(SLICE_SDC) \
   $(FLOW_COMMON) $(BACK_END)
@@ -156,7 +158,9 @@ $(SLICE)/views/hsd_slice.lef: $(SLICE)/abstract.hash | $(KIT_LIBS)
 	CORNER=FF $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_ff.log flow/slice/timing_model.tcl
 	CORNER=TT $(TIMED) $(OPENROAD) -log $(LOGS)/abstract_tt.log flow/slice/timing_model.tcl
 
-$(SLICE)/views/hsd_slice_ss.lib $(SLICE)/views/hsd_slice_tt.lib $(SLICE)/views/hsd_slice_ff.lib: $(SLICE)/views/hsd_slice.lef
+$(SLICE)/views/hsd_slice_ss.lib $(SLICE)/views/hsd_slice_tt.lib $(SLICE)/views/hsd_slice_ff.lib \
+  $(SLICE)/views/hsd_slice_ss_min.lib $(SLICE)/views/hsd_slice_tt_min.lib $(SLICE)/views/hsd_slice_ff_min.lib: \
+  $(SLICE)/views/hsd_slice.lef
 
 # Routed picture from the GDS
 runs/hsd_slice_route.png: $(SLICE)/final.gds flow/common/route_image.py

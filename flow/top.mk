@@ -16,15 +16,19 @@ TOP_SDC := $(wildcard constraints/hsd_top/*.sdc)
 # provisional ones from the planned outline (make SLICE_VIEWS=provisional or
 # real). Until the slice flow writes a typical view, the provisional one
 # stands in for it.
-SLICE_REAL_VIEWS := $(addprefix $(SLICE)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib)
+SLICE_REAL_VIEWS := $(addprefix $(SLICE)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_ff.lib hsd_slice_ss_min.lib \
+  hsd_slice_ff_min.lib)
 SLICE_VIEWS ?= $(if $(filter-out $(wildcard $(SLICE_REAL_VIEWS)),$(SLICE_REAL_VIEWS)),provisional,real)
 ifeq ($(SLICE_VIEWS),real)
-TOP_VIEW_FILES := $(SLICE_REAL_VIEWS) $(firstword $(wildcard $(SLICE)/views/hsd_slice_tt.lib) $(TOP)/provisional/hsd_slice_tt.lib)
+TOP_VIEW_FILES := $(SLICE_REAL_VIEWS) $(firstword $(wildcard $(SLICE)/views/hsd_slice_tt.lib) $(TOP)/provisional/hsd_slice_tt.lib) \
+  $(firstword $(wildcard $(SLICE)/views/hsd_slice_tt_min.lib) $(TOP)/provisional/hsd_slice_tt_min.lib)
 else
-TOP_VIEW_FILES := $(addprefix $(TOP)/provisional/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
+TOP_VIEW_FILES := $(addprefix $(TOP)/provisional/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib \
+  hsd_slice_ss_min.lib hsd_slice_tt_min.lib hsd_slice_ff_min.lib)
 endif
 TOP_VIEW_DEPS := $(filter $(TOP)/provisional/%,$(TOP_VIEW_FILES))
-TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib)
+TOP_COPIES := $(addprefix $(TOP)/views/,hsd_slice.lef hsd_slice_ss.lib hsd_slice_tt.lib hsd_slice_ff.lib \
+  hsd_slice_ss_min.lib hsd_slice_tt_min.lib hsd_slice_ff_min.lib)
 
 # Own unzipped kit Liberty, so that cleaning the slice cannot remove it
 # from under a top run
@@ -40,7 +44,9 @@ $(TOP_KIT)/%.lib:
 $(TOP)/provisional/hsd_slice.lef: flow/top/slice_views.tcl
 	tclsh flow/top/slice_views.tcl $(TOP)/provisional
 
-$(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_tt.lib $(TOP)/provisional/hsd_slice_ff.lib: $(TOP)/provisional/hsd_slice.lef
+$(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_tt.lib $(TOP)/provisional/hsd_slice_ff.lib \
+  $(TOP)/provisional/hsd_slice_ss_min.lib $(TOP)/provisional/hsd_slice_tt_min.lib \
+  $(TOP)/provisional/hsd_slice_ff_min.lib: $(TOP)/provisional/hsd_slice.lef
 
 # Copy the chosen views at synthesis, so that a slice rebuild during a top
 # run cannot change them under a later stage. The copy of the abstract becomes

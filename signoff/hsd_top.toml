@@ -27,12 +27,15 @@ model = ["tb/models/fakeram_256x64.v"]
 
 # The top is placed and routed against its routing view of the slice abstract
 # (flow/top/routing_view.py: the M2-M6 obstructions merged into the area the top
-# blocks over every slice), so that view is the LEF the layout was made with
+# blocks over every slice), so that view is the LEF the layout was made with.
+# A view holds one clock-to-output arc per pin, so the slow corner takes the late view
+# (setup) and the typical and fast corners the early one (hold); flat timing judges the
+# rest.
 [[macro]]
 name = "hsd_slice"
 lef = "build/hsd_top/views/hsd_slice.lef"
 gds = "build/hsd_slice/final.gds"
-lib = { slow = "build/hsd_top/views/hsd_slice_ss.lib", typical = "build/hsd_top/views/hsd_slice_tt.lib", fast = "build/hsd_top/views/hsd_slice_ff.lib" }
+lib = { slow = "build/hsd_top/views/hsd_slice_ss.lib", typical = "build/hsd_top/views/hsd_slice_tt_min.lib", fast = "build/hsd_top/views/hsd_slice_ff_min.lib" }
 
 # Functional interfaces keep their budgets in shift mode
 [[timing.port]]

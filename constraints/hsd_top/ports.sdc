@@ -4,8 +4,9 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
-# On-chip variation. The slices get no extra derate, because their timing
-# views are the SS and FF corners themselves.
+# On-chip variation
+# The derates apply to the slices' clock-to-output arcs too. Their views are written for
+# that, with the slice's own OCV in the setup and hold arcs.
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

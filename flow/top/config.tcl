@@ -11,6 +11,8 @@ set slice_master hsd_slice
 set slice_lef $views_dir/hsd_slice.lef
 set slice_lib(SS) $views_dir/hsd_slice_ss.lib
 set slice_lib(FF) $views_dir/hsd_slice_ff.lib
+set slice_min_lib(SS) $views_dir/hsd_slice_ss_min.lib
+set slice_min_lib(FF) $views_dir/hsd_slice_ff_min.lib
 
 # Synthesis
 set clock_period_ps 1000

@@ -3,14 +3,17 @@
 # Read both corners into one session, with the slice's view of each
 # The RVT FF group is a later release whose XOR, XNOR and half-adder arcs are split apart
 # from the SS group's (STA-1111), so those few cells are timed less exactly at FF here.
+# Each slice view has a late copy for setup and an early one for hold, since the view's one
+# clock-to-output arc per pin cannot hold both the pin's longest and shortest path.
 proc read_corners {vts} {
-  global kit_dir slice_lib
+  global kit_dir slice_lib slice_min_lib
   define_corners ss ff
   source $kit_dir/liberty_suppressions.tcl
   suppress_message STA 1111
   foreach corner {SS FF} name {ss ff} {
     foreach lib [kit_libs $corner $vts] { read_liberty -corner $name $lib }
-    read_liberty -corner $name $slice_lib($corner)
+    read_liberty -corner $name -max $slice_lib($corner)
+    read_liberty -corner $name -min $slice_min_lib($corner)
   }
 }
 

@@ -238,4 +238,13 @@ foreach {corner volts temperature figures} $corners {
     puts $lib "}"
     close $lib
     puts "slice_views: wrote $out_dir/hsd_slice_$corner.lib"
+
+    # Copy it as the early view, which the top reads for hold
+    set channel [open $out_dir/hsd_slice_$corner.lib r]
+    set text [read $channel]
+    close $channel
+    set lib [open $out_dir/hsd_slice_${corner}_min.lib w]
+    puts -nonewline $lib [string map [list "library (hsd_slice_$corner)" "library (hsd_slice_${corner}_min)"] $text]
+    close $lib
+    puts "slice_views: wrote $out_dir/hsd_slice_${corner}_min.lib"
 }
