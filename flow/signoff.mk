@@ -16,25 +16,44 @@ $(CHECK_KIT)/%.lib:
 	@if [ -f $(KIT_DIR)/lib/NLDM/$*.lib.gz ]; then gunzip -c $(KIT_DIR)/lib/NLDM/$*.lib.gz > $@; \
 	 else cp $(KIT_DIR)/lib/NLDM/$*.lib $@; fi
 
-# Run a check, log it and note its result without stopping the run: $(call record,NAME,COMMAND)
-define record
-	@mkdir -p $(CHECK_STATUS) $(CHECK_LOGS)
-	@rm -f $(CHECK_STATUS)/$(1).pass $(CHECK_STATUS)/$(1).fail
-	@echo "signoff: $(1)"
-	@if $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then touch $(CHECK_STATUS)/$(1).pass; echo "signoff: $(1) passed"; \
-	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED, last lines of $(CHECK_LOGS)/$(1).log:"; \
-	 tail -n 8 $(CHECK_LOGS)/$(1).log; fi
+# Inputs that every check's stamp holds besides its own
+# A step whose stamp matches keeps its last result, so a later session resumes the run where
+# it stopped. The sign-off command's version and these rules are part of every stamp.
+SIGNOFF_COMMON_INPUTS = Makefile flow/signoff.mk $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v designs/*.json) \
+  design.json
+
+# Write a step's input hash to $(CHECK_STATUS)/NAME.new and keep its result when the stamp matches: $(call stamp,NAME,INPUTS)
+define stamp
+	mkdir -p $(CHECK_STATUS) $(CHECK_LOGS); \
+	{ sha256sum $(2) $(SIGNOFF_COMMON_INPUTS) || echo missing; signoff --version 2>&1; } 2>/dev/null | sha256sum \
+	  > $(CHECK_STATUS)/$(1).new; \
+	if cmp -s $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash && \
+	   { [ -f $(CHECK_STATUS)/$(1).pass ] || [ -f $(CHECK_STATUS)/$(1).fail ]; }; then \
+	  rm -f $(CHECK_STATUS)/$(1).new; \
+	  echo "signoff: $(1) kept, inputs unchanged, last result $$(cd $(CHECK_STATUS) && ls $(1).pass $(1).fail 2>/dev/null | sed 's/.*\.//')"; \
+	  exit 0; \
+	fi; \
+	rm -f $(CHECK_STATUS)/$(1).pass $(CHECK_STATUS)/$(1).fail $(CHECK_STATUS)/$(1).hash; \
+	echo "signoff: $(1) reruns"
 endef
 
-# Run the sign-off command on a level; only SIGNOFF PASS as its last line passes: $(call verdict,NAME,CONFIG,OUT)
+# Run a check, log it and note its result without stopping the run: $(call record,NAME,COMMAND,INPUTS)
+define record
+	@$(call stamp,$(1),$(3)); \
+	if $(2) > $(CHECK_LOGS)/$(1).log 2>&1; then touch $(CHECK_STATUS)/$(1).pass; echo "signoff: $(1) passed"; \
+	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED, last lines of $(CHECK_LOGS)/$(1).log:"; \
+	 tail -n 8 $(CHECK_LOGS)/$(1).log; fi; \
+	mv $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash
+endef
+
+# Run the sign-off command on a level; only SIGNOFF PASS as its last line passes: $(call verdict,NAME,CONFIG,OUT,INPUTS)
 define verdict
-	@mkdir -p $(CHECK_STATUS) $(CHECK_LOGS)
-	@rm -f $(CHECK_STATUS)/$(1).pass $(CHECK_STATUS)/$(1).fail
-	@echo "signoff: $(1)"
-	@signoff run $(2) --out $(3) > $(CHECK_LOGS)/$(1).log 2>&1; \
+	@$(call stamp,$(1),$(2) $(4)); \
+	signoff run $(2) --out $(3) > $(CHECK_LOGS)/$(1).log 2>&1; \
 	 if [ "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)" = "SIGNOFF PASS" ]; then touch $(CHECK_STATUS)/$(1).pass; \
 	   echo "signoff: $(1) passed"; \
-	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED: $$(tail -n 1 $(CHECK_LOGS)/$(1).log)"; fi
+	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED: $$(tail -n 1 $(CHECK_LOGS)/$(1).log)"; fi; \
+	mv $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash
 endef
 
 # Build both levels to GDS
@@ -53,24 +72,32 @@ signoff-top-build: signoff-slice-build
 # Sign-off command, one output folder a level
 # The top's check of the levels reads the slice's run from its default folder, so each level
 # keeps that folder.
+SLICE_SIGNOFF_INPUTS = signoff/hsd_slice.limits.toml $(wildcard constraints/hsd_slice/*.sdc) $(SLICE)/synth.v \
+  $(SLICE)/final.odb $(SLICE)/final.gds
+TOP_SIGNOFF_INPUTS = signoff/hsd_top.limits.toml signoff/hsd_top_bumps.toml $(wildcard constraints/hsd_top/*.sdc) \
+  $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds $(wildcard $(TOP)/views/*) $(SLICE)/final.gds \
+  $(CHECK_STATUS)/slice_signoff.hash
+
 signoff-slice-run: signoff-slice-build
-	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT))
+	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_INPUTS))
 
 signoff-top-run: signoff-top-build signoff-slice-run
-	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT))
+	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_INPUTS))
 
 # Own checks on the routed databases
 signoff-slice-utilization: signoff-slice-build
-	$(call record,slice_utilization,env LAYOUT=$(SLICE)/final.odb $(OPENROAD) scripts/check_utilization.tcl)
+	$(call record,slice_utilization,env LAYOUT=$(SLICE)/final.odb $(OPENROAD) scripts/check_utilization.tcl,\
+	  $(SLICE)/final.odb scripts/check_utilization.tcl)
 
 signoff-slice-slvt: signoff-slice-build
-	$(call record,slice_slvt,tclsh scripts/check_slvt.tcl $(SLICE)/final.v)
+	$(call record,slice_slvt,tclsh scripts/check_slvt.tcl $(SLICE)/final.v,$(SLICE)/final.v scripts/check_slvt.tcl)
 
 signoff-top-channels: signoff-top-build
-	$(call record,top_channels,env CHANNELS_DB=$(TOP)/final.odb $(TOP_OPENROAD) scripts/check_channels.tcl)
+	$(call record,top_channels,env CHANNELS_DB=$(TOP)/final.odb $(TOP_OPENROAD) scripts/check_channels.tcl,\
+	  $(TOP)/final.odb scripts/check_channels.tcl)
 
 signoff-top-slvt: signoff-top-build
-	$(call record,top_slvt,tclsh scripts/check_slvt.tcl $(TOP)/final.v)
+	$(call record,top_slvt,tclsh scripts/check_slvt.tcl $(TOP)/final.v,$(TOP)/final.v scripts/check_slvt.tcl)
 
 # Scan shift through every chain of each level's final netlist
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty '$(CHECK_KIT)/*_TT_*.lib' --model tb/models/fakeram_256x64.v \
@@ -78,12 +105,14 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --liberty '$(CHECK_KIT)/*_TT_*.lib'
 
 signoff-slice-scan: signoff-slice-build | $(CHECK_KIT_LIBS)
 	$(call record,slice_scan,$(SCAN_SHIFT) --top hsd_slice --netlist $(SLICE)/final.v \
-	  --order hsd_slice=$(SLICE)/scan_chains.txt --clock clk --work $(CHECKS)/slice_scan)
+	  --order hsd_slice=$(SLICE)/scan_chains.txt --clock clk --work $(CHECKS)/slice_scan,\
+	  scripts/scan_shift.py $(SLICE)/final.v $(SLICE)/scan_chains.txt)
 
 signoff-top-scan: signoff-top-build | $(CHECK_KIT_LIBS)
 	$(call record,top_scan,$(SCAN_SHIFT) --top hsd_top --netlist $(TOP)/final.v --netlist $(SLICE)/final.v \
 	  --order hsd_slice=$(SLICE)/scan_chains.txt --order hsd_top=$(TOP)/scan_chains.txt \
-	  --clock clk --clock axil_clk --hold axil_rst_n=1 --hold trst_n=0 --work $(CHECKS)/top_scan)
+	  --clock clk --clock axil_clk --hold axil_rst_n=1 --hold trst_n=0 --work $(CHECKS)/top_scan,\
+	  scripts/scan_shift.py $(SLICE)/final.v $(SLICE)/scan_chains.txt $(TOP)/final.v $(TOP)/scan_chains.txt)
 
 # Four-state run of the top after reset
 # Icarus cannot elaborate a variable select of a multi-dimensional packed array (bank_xbar),
@@ -93,7 +122,8 @@ FOUR_STATE = $(PYTHON) scripts/four_state.py --model tb/models/fakeram_256x64.v 
 
 signoff-four-state: | $(CHECK_KIT_LIBS)
 	$(call record,four_state,$(FOUR_STATE) --design design.json --elaborate hsd_slice=designs/hsd_slice.json \
-	  --work $(CHECKS)/four_state)
+	  --work $(CHECKS)/four_state,\
+	  scripts/four_state.py)
 
 # Flat timing of the top with the slices' netlists, one session a mode and corner
 FLAT_MODES := func bist shift
@@ -104,7 +134,8 @@ FLAT_TIMING = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(CHECKS)/flat_ti
 
 $(FLAT_RUNS): signoff-flat-%: signoff-slice-run signoff-top-run | $(CHECK_KIT_LIBS)
 	$(call record,flat_$(subst -,_,$*),$(call FLAT_TIMING,$(word 1,$(subst -, ,$*)),$(if $(filter ss,$(word 2,$(subst -, ,$*))),SS,FF),\
-	  FLAT_TOP_OUT=$(SIGNOFF_TOP_OUT) FLAT_BLOCK_OUT=$(SIGNOFF_SLICE_OUT)))
+	  FLAT_TOP_OUT=$(SIGNOFF_TOP_OUT) FLAT_BLOCK_OUT=$(SIGNOFF_SLICE_OUT)),\
+	  scripts/flat_timing.tcl $(CHECK_STATUS)/slice_signoff.hash $(CHECK_STATUS)/top_signoff.hash))
 
 # Each of these scripts on the inputs that it must fail
 BAD_INPUTS := scan_broken_chain scan_stuck_enable four_state_x flat_timing_tight flat_timing_open
@@ -140,11 +171,9 @@ check-signoff-scripts: | $(CHECK_KIT_LIBS)
 	@if [ -f $(CHECK_LOGS)/bad_inputs.missed ]; then exit 1; fi
 	@echo "check-signoff-scripts: every script failed on its bad inputs"
 
-signoff-check-scripts:
-	@mkdir -p $(CHECK_STATUS)
-	@rm -f $(CHECK_STATUS)/check_scripts.pass
-	$(MAKE) --no-print-directory check-signoff-scripts
-	@touch $(CHECK_STATUS)/check_scripts.pass
+signoff-check-scripts: | $(CHECK_KIT_LIBS)
+	$(call record,check_scripts,$(MAKE) --no-print-directory check-signoff-scripts,\
+	  $(wildcard scripts/*) $(shell find tests/cases -type f 2>/dev/null))
 
 # Every step, then the summary
 SIGNOFF_STEPS = signoff-slice-run signoff-top-run signoff-slice-utilization signoff-slice-slvt signoff-top-channels \
@@ -156,7 +185,6 @@ SIGNOFF_RESULTS := slice_build top_build slice_signoff top_signoff slice_utiliza
 signoff-steps: $(SIGNOFF_STEPS)
 
 signoff:
-	@rm -rf $(CHECK_STATUS)
 	-$(MAKE) --no-print-directory -k signoff-steps
 	@failed=0; \
 	for result in $(SIGNOFF_RESULTS); do \
