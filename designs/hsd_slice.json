@@ -54,7 +54,7 @@
       "tests/cases"
     ],
     "seconds": 12,
-    "instance": "dut.u_slice_0",
+    "instance": "dut.u_slice_1",
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -236,3 +236,74 @@ come from ``python3 model/gather_model.py``.
        sent, which are the first records of its full result. The interface
        definition states the rule and its STATUS and trailer consequences.
      - test=bist, case BIST started during a pass
+   * - 25
+     - The first routed slice, 169.344 x 155.520 um, held its cells at 50.0%
+       of its core against the specification's 53%, with its lowest rows
+       empty, and the 2:1 die over it (746.928 x 373.410 um, 278,910 um2)
+       carried a 17.280 um strip free of cells at each side. The cut to 53%
+       brings three faults of its own. The smaller die has fewer bumps (98 on
+       a 14 x 7 grid, 120 before), each carrying more current and standing
+       elsewhere against the slices. The die goal of 260,000 um2 leaves the
+       band only about 4 um to grow, because the die stays at 2:1. And four
+       slices and three channels must fill the die's width exactly on the
+       0.432 um step, or the channels exceed 12 um.
+     - Medium
+     - The slice keeps its width and takes its height from the area with the
+       growth measured on the routed slice (1.19): 146.880 um, 24,873 um2.
+       The die follows at 712.368 x 356.130 um (1,649 steps of 0.432 um),
+       and the bump grid, the feed points and the corridors follow by query,
+       so the top's IR drop is judged on the new bump map.
+     - Utilization check on the routed slice (slice route run 3), the top's
+       floorplan log
+   * - 26
+     - Route run 11 missed hold by 59.0 ps at FF from the column 3 slices to
+       the spine registers of ``u_spine_3``. The slices' clock tap hung on the
+       first trunk node and reached the spine on a wire of its own, while the
+       spine registers' clock climbed the corridor on 100.8 ps of wire. The
+       tree was balanced at SS, and wires slow down less than cells from SS to
+       FF.
+     - High
+     - Each column's slices hang on the column's spine node after the climb,
+       so that the slices and the spine registers share it, and every register
+       tap is padded to the slices' latency.
+     - Route run 12 and flat timing (not yet run)
+   * - 27
+     - Flat hold at FF read 12.8 ps worse than the top's own run with the
+       slice views (route run 10). write_timing_model gives each slice output
+       one arc, the nominal delay of its longest path, and leaves the slice's
+       OCV out of its setup and hold arcs. Against the slice's own timing, the
+       top read hold from ``res_data`` up to 101 ps better at FF and from
+       ``perf_gather`` 183 ps better, and hold at every input about 11 ps
+       better.
+     - High
+     - Each view's arcs are set from the slice's own timing with OCV in the
+       session that writes it. The top reads a late view for setup and an
+       early one for hold at each corner, and sign-off takes the late view at
+       SS and the early one at TT and FF.
+     - Flat timing against the top's run (not yet run on the new views)
+   * - 28
+     - The power virus reaches 44.5% of bank-cycles by chip enable, where the
+       specification's virus accesses every bank every cycle. A gathering
+       slice reads a bank only when the next candidate needs a new word, and a
+       loading slice writes four of its eight banks a cycle.
+     - Medium
+     - test=virus now runs tiles of NB = 2 with b0 mod 16 = 7 and segments
+       that start on the last power of a word, so 12 of the 16 harmonics miss
+       their word register on every candidate, and one pass per gathering
+       slice, started again by a held PASS_START. It reaches 70.0% (44.5%
+       before). The specification derives the cap within the frozen RTL:
+       79.0% for any workload, 75.4% with one slice loading, and about 70%
+       with the cycles between passes. The slice's power and IR now come from
+       a gathering slice.
+     - test=virus, the slice's sign-off run
+   * - 29
+     - The first IR run of the top (route run 10) found 57.8% drop on the
+       upper VDD rail of the band's top row. The slices' grid halo stopped the
+       M5 straps at the slice keep-out, so that rail had no via to the grid,
+       and only its row's own rails joined it. The grid checks passed, because
+       the rail is connected, and nothing before the IR run measured it.
+     - High
+     - The halo of the slices' grid is a row shorter above and below, so the
+       straps reach that rail and the spine's lowest one (418 and 397 VDD
+       vias across them, 34 and 85 before).
+     - Route run 11's grid; the IR check of the next whole run (not yet run)

@@ -664,16 +664,150 @@ Every lane count meets the gather limit. Only eight lanes meet 3.0 with
 loading included, because with fewer lanes the slices become gather-bound at
 3.4 to 4.4 cycles, so LANES stays at 8.
 
-A gathering slice reads its banks in only 14 to 15% of bank-cycles on these
-tiles, because consecutive candidates reuse most words, and a loading slice
-writes four of its eight banks a cycle (50%). Even the densest register setting
-(NB = 1, NZ = 63, rows padded to four powers) reaches 46% at eight lanes. The
-power virus therefore relies on the bank clocks, which the bank's Liberty
-charges as accesses. test=virus keeps every slice loading or gathering in every
-cycle, so that all 64 bank clocks run, and it prints bank_access_pct, which is
-PERF_ACCESS as a percentage of 64 x PERF_CYCLES. With tiles of the workload
-shape the model expects about 20%, from seven gathering slices at 15% and one
-loading slice at 50%.
+Power virus
+~~~~~~~~~~~
+
+The power virus (test=virus) should access every bank in every cycle. Within
+the frozen RTL no workload can, because a gathering slice reads a bank only
+when a lane misses its word register, and a loading slice writes one beat a
+cycle, which is four words at one address of four banks (section Bank mapping).
+PERF_ACCESS counts a bank in every cycle in which its chip enable is high, and
+test=virus prints it as bank_access_pct, a percentage of 64 x PERF_CYCLES.
+
+Each of the eight lanes owns two harmonics and presents one request a cycle, so
+a candidate takes at least two cycles and a slice raises at most eight chip
+enables a cycle. A request that finds its word in the word register uses no
+bank, and a request refused at a bank waits on a bank that another lane reads
+in that cycle. The bank-cycles of a pass therefore equal its misses, and a
+gathering slice reaches at most the share of its 16 requests per candidate that
+miss. With b in the inner loop, harmonic h moves by h/16 of a bin per candidate
+and a word holds four powers, so the bound depends on NB.
+
+======= ========================================================= ==========
+NB      Misses of harmonic h                                      Bound
+======= ========================================================= ==========
+1       One when round(h*z/16) changes, in h/16 of the            53.1%
+        candidates
+2       One on every candidate when the second bin of the row     79.0%
+        lies in the next word, else one at a row change
+3-127   At most 1 + ceil((NB-1)/4) in a row of NB candidates,     66.7%
+        which is 2/3 a candidate or less
+======= ========================================================= ==========
+
+For NB = 2 the second bin of a row moves harmonic h by round(h*(b0+1)/16) -
+round(h*b0/16), which is 0 or 1 and depends only on b0 mod 16. When SEG_BASE
+is the last power of a word and SEG_PITCH is a multiple of four, every harmonic
+that moves alternates between two words and misses on every candidate. The
+residue b0 mod 16 = 7 moves 12 harmonics (1, 3, 5, 7 and 9 to 16), more than
+any other residue, and harmonics 2, 4, 6 and 8 miss only when their row
+changes, in h/32 of the candidates. That gives 12.63 misses per candidate, or
+79.0% of the bank-cycles of a gathering slice. The bound holds for long passes,
+because the 16 misses of a pass's first candidate cannot make up for the cycles
+between passes.
+
+A slice never loads and gathers at once, and the plane input carries one beat a
+cycle, so loading adds at most four bank-cycles a cycle to the chip. A header
+beat writes nothing, so a slice that loads tiles back to back writes 512 of 513
+cycles, 49.9% of its bank-cycles. No workload can therefore pass 79.0% of the
+chip's bank-cycles, and with one slice loading at the input's full rate the cap
+is (7 x 79.0% + 49.9%) / 8 = 75.4%.
+
+The passes take a further share. A gathering slice clocks its banks only in its
+gather state. Between two passes it spends 7 flush cycles, about 19 cycles
+handing a full list to the merge and 8 cycles from then to the next start, and
+its last reads come a few cycles before the flush. A pass of 254 candidates
+therefore reads in about 508 of every 547 cycles, which brings a gathering
+slice to about 73% and the chip to about 70%.
+
+test=virus sets the registers for that bound:
+
+* GEOMETRY holds NB = 2 and NZ = 63, and the tiles of slices 1 to 7 have
+  b0 mod 16 = 7. The random tiles cover all 8,192 powers.
+* SEG_BASE[h] is 4 x ((h-1) mod 8) + 1,024 x floor((h-1)/8) + 3 and
+  SEG_PITCH[h] is 32. Harmonic h reads bank (h-1) mod 8 at the first bin of a
+  row and the next bank at the second, and every row has its own word in the
+  same bank. Lane l reads harmonics l+1 and l+9 in the same banks, so no two
+  lanes meet at a bank and the lanes stay in step.
+* Slice 0 loads random tiles back to back. Slices 1 to 7 each run a pass of
+  their own, and the testbench writes the next PASS_START for a slice as soon
+  as the previous write is answered. The write is held while the slice is busy
+  (interface definition, section Passes), so the next pass starts 8 cycles
+  after the merge has taken the list.
+
+The figures below come from the 2,000-cycle window of test=virus on the frozen
+RTL. The first column is from the slice's whole sign-off run on commit
+``c9ba2e1``, and the second from the bench check of the top
+(``signoff run signoff/hsd_top.toml --only bench``). The counts are those of
+the run's window line.
+
+========================= ============================ ========================
+Figure                    Before                       After
+========================= ============================ ========================
+NB, b0 mod 16             1, 0                         2, 7
+Passes in flight          4 (slices 1 and 2, 3 and 4,  7, one a slice
+                          5 and 6, 7)
+Restart                   after the pass's trailer     held PASS_START
+PERF_CYCLES               2,019                        2,019
+Bank accesses             57,475                       90,509
+Gather cycles             11,783                       13,240
+Candidates                5,871                        6,627
+bank_access_pct           44.5                         70.0
+Window                    5,370.6 to 7,370.5 ns        5,744.6 to 7,744.5 ns
+========================= ============================ ========================
+
+While they gather, slices 1 to 7 read in about 78% of their bank-cycles (with
+slice 0 taken as writing four banks in 512 of 513 cycles), close to the bound
+of 79.0%. The rest of the gap to 75.4% is the time between passes. The window
+starts later than before because the counter clear waits behind a held
+PASS_START. Over a window of 10,000 cycles (+window=10000) the figure is
+70.4%, against 44.4% before.
+
+Power virus and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+bank_access_pct does not enter the sign-off power. The bank's Liberty charges
+every clock edge, whatever the chip enable. Up to the slice's sign-off run on
+commit ``c9ba2e1`` the slice's power came from slice 0, which loads in
+test=virus with all eight bank clocks running. Since the expected hot spot is
+where a gathering slice reads its banks and drives its crossbar, the slice's
+power and IR now come from slice 1, which gathers. In that run slice 0's
+banks drew 23.5 mW of its 41.9 mW, or 2.94 mW each, and the top counts every
+slice with that power. The specification counts 2.5 mW for a bank accessed in
+every cycle, which is 20.0 mW for a slice, so by that count the missing
+accesses add no current and the analysed banks are 3.5 mW a slice above the
+full virus.
+
+The estimate below takes the pessimistic reading instead, in which every
+missing access adds the 2.4 mW between an idle and an accessed bank on top of
+the analysed power. The missing share is 1 - bank_access_pct and is taken alike
+for every slice. The added current is all in the slices' banks, so the drop of
+each level is scaled by the ratio of the slice's power, and the top's own
+36 mW stays as it is. The read path (return multiplexers, word registers and
+reassembly) is left out, because slice 0 only loads and no run gives its power
+while gathering. The analysed drops come from the slice's sign-off run on
+``c9ba2e1`` and route run 10's sign-off run of the top, both at the virus power, and the rows
+at 1.25 times are those drops times 1.25.
+
+========================= ========== ================= ================= ==========
+Item                      Analysed   Estimate, before  Estimate, after   Share
+                                     (44.5%)           (70.0%)
+========================= ========== ================= ================= ==========
+Added power, slice        0          10.7 mW           5.8 mW
+Added power, die          0          85.2 mW           46.1 mW
+Slice VDD, virus power    0.67%      0.85%             0.77%             0.8%
+Slice VSS, virus power    0.56%      0.70%             0.64%             0.8%
+Slice VDD, 1.25 x         0.84%      1.06%             0.96%             1.0%
+Top VSS, virus power      2.02%      2.54%             2.30%             1.6%
+Top VSS, 1.25 x           2.53%      3.17%             2.88%             2.0%
+========================= ========== ================= ================= ==========
+
+The top's worst VDD drop (57.77% in route run 10) lies on the band's top rail,
+which had no via to the grid, and is a fault of the grid rather than of the
+load, so it is not scaled. The die's average VDD drop of 0.45% becomes 0.56%
+before and 0.51% after. In the pessimistic reading the slice's VDD drop would
+exceed its share with the old virus and stays within it with the new one. The
+top misses its share in both readings, because its drop at the analysed power
+is already over 1.6%.
 
 RTL freeze
 ----------

@@ -127,14 +127,17 @@
     end
   endtask
 
+  // Keep the stop flag at module scope, because under Verilator the restart process did not
+  // see a change of a task-local flag
+  bit stop_restarts = 0;
+
   // Power virus with one slice loading and seven restarting passes
   task automatic run_virus();
-    int nb = 1;
+    int nb = 2;
     int nz = 63;
+    int residue = 7;
     int window = 2000;
     int loader_tiles;
-    bit stop_restarts;
-    logic [7:0] groups [4] = '{8'h06, 8'h18, 8'h60, 8'h80};
     logic [31:0] access;
     logic [31:0] cycles;
     logic [31:0] gather;
@@ -147,16 +150,19 @@
 
     // Rows 32 powers apart keep each harmonic in one bank and give every row its own word,
     // and harmonics h and h+8 share a bank because one lane reads them in turn.
+    // Each segment starts on the last power of a word and b0 mod 16 is 7, so the second
+    // bin of a row moves 12 of the 16 harmonics into the next word and next bank, and
+    // those harmonics miss the word register on every candidate.
     reg_write(REG_GEOMETRY, 32'({6'(nz), 1'b0, 7'(nb)}));
     for (int h = 1; h <= 16; h++) begin
-      reg_write(REG_SEG_BASE + 12'(4 * (h - 1)), 32'(4 * ((h - 1) % 8) + 1024 * ((h - 1) / 8) + (h - 1) % 4));
+      reg_write(REG_SEG_BASE + 12'(4 * (h - 1)), 32'(4 * ((h - 1) % 8) + 1024 * ((h - 1) / 8) + 3));
       reg_write(REG_SEG_PITCH + 12'(4 * (h - 1)), 32'd32);
     end
     program_noise_stages(32768, 18919, 6000, 20);
 
     // Random resident tiles for the gathering slices
     for (int s = 1; s < SLICES; s++) begin
-      queue_random_tile(s, 16 * 50 * s, s, plane_seed * 31 + s, TILE_POWERS);
+      queue_random_tile(s, 16 * 50 * s + residue, s, plane_seed * 31 + s, TILE_POWERS);
     end
     wait_plane_idle();
     note("seven tiles resident");
@@ -167,21 +173,14 @@
       queue_random_tile(0, 16 * k, 8'h40 + k, plane_seed * 977 + k, TILE_POWERS);
     end
 
-    // Four passes in flight, each restarted as soon as it ends
+    // One pass per gathering slice, written again at once. The write is held while the
+    // slice is busy, so its next pass starts as soon as the merge has taken its list.
+    stop_restarts = 0;
     fork
-      begin
-        foreach (groups[i]) begin
-          start_pass(groups[i]);
-        end
-        while (!stop_restarts) begin
-          if (u_monitor.ended_members.size() > 0) begin
-            logic [7:0] mask;
-            mask = u_monitor.ended_members.pop_front();
-            if (!stop_restarts) begin
-              start_pass(mask);
-            end
-          end else begin
-            @(posedge clk);
+      while (!stop_restarts) begin
+        for (int s = 1; s < SLICES; s++) begin
+          if (!stop_restarts) begin
+            start_pass(8'(1 << s));
           end
         end
       end
