@@ -27,6 +27,7 @@ set clock_trunk_step 180.0
 set clock_sink_reach 60.0
 set balance_rounds 12
 set balance_step 10.0
+set clock_pad_spread 2.0
 set control_pad_limit 30
 
 # Timing repair

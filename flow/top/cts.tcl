@@ -238,6 +238,25 @@ proc mean_arrivals {members} {
   }
   return $means
 }
+
+# Put a clock buffer in front of a tap
+# A tap's buffers stand in a row beside it, clock_pad_spread apart on alternate sides, so
+# that a dozen clock buffers switching together do not load one spot of the rails.
+set pad_counts {}
+proc pad_buffer {tap index} {
+  global clock_pad_spread pad_counts die_width
+  set name [$tap getName]
+  set count [expr {[dict exists $pad_counts $name] ? [dict get $pad_counts $name] + 1 : 1}]
+  dict set pad_counts $name $count
+  set offset [expr {($count % 2 ? 1 : -1) * (($count + 1) / 2) * $clock_pad_spread}]
+  set input [$tap findITerm A]
+  set feed [$input getNet]
+  lassign [$tap getLocation] x y
+  $input disconnect
+  set x [expr {min($die_width - 2.0, max(1.0, [ord::dbu_to_microns $x] + $offset))}]
+  $input connect [add_clock_buffer clk_pad_$index $x [ord::dbu_to_microns $y] $feed]
+}
+
 set_propagated_clock [all_clocks]
 set members {}
 dict for {group net} $taps { dict set members $group [tree_sinks $net] }
@@ -248,12 +267,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set padded 0
   dict for {group mean} $means {
     if {$target - $mean <= $balance_step} continue
-    set tap [[[dict get $taps $group] getFirstOutput] getInst]
-    set input [$tap findITerm A]
-    set feed [$input getNet]
-    lassign [$tap getLocation] x y
-    $input disconnect
-    $input connect [add_clock_buffer clk_pad_$pads [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $feed]
+    pad_buffer [[[dict get $taps $group] getFirstOutput] getInst] $pads
     incr pads
     incr padded
   }
@@ -278,13 +292,6 @@ proc pin_arrival {pins} {
   set total 0.0
   foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
   return [expr {$total / [llength $pins]}]
-}
-proc pad_buffer {tap index} {
-  set input [$tap findITerm A]
-  set feed [$input getNet]
-  lassign [$tap getLocation] x y
-  $input disconnect
-  $input connect [add_clock_buffer clk_pad_$index [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $feed]
 }
 set clock_mean [mean_clock_arrival clk ss]
 set target [expr {$clock_mean - $slice_latency}]
@@ -352,7 +359,9 @@ set control_pads 0
 lassign [[$block findBTerm axil_clk] getFirstPinLocation] found root_x root_y
 while {$clock_mean - $control_mean > $balance_step && $control_pads < $control_pad_limit} {
   set loads [lmap iterm [$control_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set net [add_clock_buffer axil_clk_pad_$control_pads [ord::dbu_to_microns $root_x] $trunk_y $control_net]
+  set offset [expr {($control_pads % 2 ? 1 : -1) * (($control_pads + 1) / 2) * $clock_pad_spread}]
+  set net [add_clock_buffer axil_clk_pad_$control_pads [expr {[ord::dbu_to_microns $root_x] + $offset}] $trunk_y \
+    $control_net]
   foreach load $loads {
     $load disconnect
     $load connect $net
