@@ -234,3 +234,4 @@ clean-slice:
 -include flow/top.mk
 -include flow/ci.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
