@@ -82,7 +82,6 @@ sources.VDD = [
   ["M6", 2.088, 132.657],
   ["M6", 2.088, 138.057],
   ["M6", 2.088, 143.457],
-  ["M6", 2.088, 148.857],
   ["M6", 7.528, 3.057],
   ["M6", 7.528, 8.457],
   ["M6", 7.528, 13.857],
@@ -110,7 +109,6 @@ sources.VDD = [
   ["M6", 7.528, 132.657],
   ["M6", 7.528, 138.057],
   ["M6", 7.528, 143.457],
-  ["M6", 7.528, 148.857],
   ["M6", 12.968, 3.057],
   ["M6", 12.968, 8.457],
   ["M6", 12.968, 13.857],
@@ -138,7 +136,6 @@ sources.VDD = [
   ["M6", 12.968, 132.657],
   ["M6", 12.968, 138.057],
   ["M6", 12.968, 143.457],
-  ["M6", 12.968, 148.857],
   ["M6", 18.408, 3.057],
   ["M6", 18.408, 8.457],
   ["M6", 18.408, 13.857],
@@ -166,7 +163,6 @@ sources.VDD = [
   ["M6", 18.408, 132.657],
   ["M6", 18.408, 138.057],
   ["M6", 18.408, 143.457],
-  ["M6", 18.408, 148.857],
   ["M6", 23.848, 3.057],
   ["M6", 23.848, 8.457],
   ["M6", 23.848, 13.857],
@@ -194,7 +190,6 @@ sources.VDD = [
   ["M6", 23.848, 132.657],
   ["M6", 23.848, 138.057],
   ["M6", 23.848, 143.457],
-  ["M6", 23.848, 148.857],
   ["M6", 29.288, 3.057],
   ["M6", 29.288, 8.457],
   ["M6", 29.288, 13.857],
@@ -222,7 +217,6 @@ sources.VDD = [
   ["M6", 29.288, 132.657],
   ["M6", 29.288, 138.057],
   ["M6", 29.288, 143.457],
-  ["M6", 29.288, 148.857],
   ["M6", 34.728, 3.057],
   ["M6", 34.728, 8.457],
   ["M6", 34.728, 13.857],
@@ -250,7 +244,6 @@ sources.VDD = [
   ["M6", 34.728, 132.657],
   ["M6", 34.728, 138.057],
   ["M6", 34.728, 143.457],
-  ["M6", 34.728, 148.857],
   ["M6", 40.168, 3.057],
   ["M6", 40.168, 8.457],
   ["M6", 40.168, 13.857],
@@ -278,7 +271,6 @@ sources.VDD = [
   ["M6", 40.168, 132.657],
   ["M6", 40.168, 138.057],
   ["M6", 40.168, 143.457],
-  ["M6", 40.168, 148.857],
   ["M6", 45.608, 3.057],
   ["M6", 45.608, 8.457],
   ["M6", 45.608, 13.857],
@@ -306,7 +298,6 @@ sources.VDD = [
   ["M6", 45.608, 132.657],
   ["M6", 45.608, 138.057],
   ["M6", 45.608, 143.457],
-  ["M6", 45.608, 148.857],
   ["M6", 56.488, 3.057],
   ["M6", 56.488, 8.457],
   ["M6", 56.488, 13.857],
@@ -334,7 +325,6 @@ sources.VDD = [
   ["M6", 56.488, 132.657],
   ["M6", 56.488, 138.057],
   ["M6", 56.488, 143.457],
-  ["M6", 56.488, 148.857],
   ["M6", 67.368, 3.057],
   ["M6", 67.368, 8.457],
   ["M6", 67.368, 13.857],
@@ -362,7 +352,6 @@ sources.VDD = [
   ["M6", 67.368, 132.657],
   ["M6", 67.368, 138.057],
   ["M6", 67.368, 143.457],
-  ["M6", 67.368, 148.857],
   ["M6", 78.248, 3.057],
   ["M6", 78.248, 8.457],
   ["M6", 78.248, 13.857],
@@ -390,7 +379,6 @@ sources.VDD = [
   ["M6", 78.248, 132.657],
   ["M6", 78.248, 138.057],
   ["M6", 78.248, 143.457],
-  ["M6", 78.248, 148.857],
   ["M6", 89.128, 3.057],
   ["M6", 89.128, 8.457],
   ["M6", 89.128, 13.857],
@@ -418,7 +406,6 @@ sources.VDD = [
   ["M6", 89.128, 132.657],
   ["M6", 89.128, 138.057],
   ["M6", 89.128, 143.457],
-  ["M6", 89.128, 148.857],
   ["M6", 100.008, 3.057],
   ["M6", 100.008, 8.457],
   ["M6", 100.008, 13.857],
@@ -446,7 +433,6 @@ sources.VDD = [
   ["M6", 100.008, 132.657],
   ["M6", 100.008, 138.057],
   ["M6", 100.008, 143.457],
-  ["M6", 100.008, 148.857],
   ["M6", 110.888, 3.057],
   ["M6", 110.888, 8.457],
   ["M6", 110.888, 13.857],
@@ -474,7 +460,6 @@ sources.VDD = [
   ["M6", 110.888, 132.657],
   ["M6", 110.888, 138.057],
   ["M6", 110.888, 143.457],
-  ["M6", 110.888, 148.857],
   ["M6", 116.328, 3.057],
   ["M6", 116.328, 8.457],
   ["M6", 116.328, 13.857],
@@ -502,7 +487,6 @@ sources.VDD = [
   ["M6", 116.328, 132.657],
   ["M6", 116.328, 138.057],
   ["M6", 116.328, 143.457],
-  ["M6", 116.328, 148.857],
   ["M6", 121.768, 3.057],
   ["M6", 121.768, 8.457],
   ["M6", 121.768, 13.857],
@@ -530,7 +514,6 @@ sources.VDD = [
   ["M6", 121.768, 132.657],
   ["M6", 121.768, 138.057],
   ["M6", 121.768, 143.457],
-  ["M6", 121.768, 148.857],
   ["M6", 127.208, 3.057],
   ["M6", 127.208, 8.457],
   ["M6", 127.208, 13.857],
@@ -558,7 +541,6 @@ sources.VDD = [
   ["M6", 127.208, 132.657],
   ["M6", 127.208, 138.057],
   ["M6", 127.208, 143.457],
-  ["M6", 127.208, 148.857],
   ["M6", 132.648, 3.057],
   ["M6", 132.648, 8.457],
   ["M6", 132.648, 13.857],
@@ -586,7 +568,6 @@ sources.VDD = [
   ["M6", 132.648, 132.657],
   ["M6", 132.648, 138.057],
   ["M6", 132.648, 143.457],
-  ["M6", 132.648, 148.857],
   ["M6", 138.088, 3.057],
   ["M6", 138.088, 8.457],
   ["M6", 138.088, 13.857],
@@ -614,7 +595,6 @@ sources.VDD = [
   ["M6", 138.088, 132.657],
   ["M6", 138.088, 138.057],
   ["M6", 138.088, 143.457],
-  ["M6", 138.088, 148.857],
   ["M6", 143.528, 3.057],
   ["M6", 143.528, 8.457],
   ["M6", 143.528, 13.857],
@@ -642,7 +622,6 @@ sources.VDD = [
   ["M6", 143.528, 132.657],
   ["M6", 143.528, 138.057],
   ["M6", 143.528, 143.457],
-  ["M6", 143.528, 148.857],
   ["M6", 148.968, 3.057],
   ["M6", 148.968, 8.457],
   ["M6", 148.968, 13.857],
@@ -670,7 +649,6 @@ sources.VDD = [
   ["M6", 148.968, 132.657],
   ["M6", 148.968, 138.057],
   ["M6", 148.968, 143.457],
-  ["M6", 148.968, 148.857],
   ["M6", 154.408, 3.057],
   ["M6", 154.408, 8.457],
   ["M6", 154.408, 13.857],
@@ -698,7 +676,6 @@ sources.VDD = [
   ["M6", 154.408, 132.657],
   ["M6", 154.408, 138.057],
   ["M6", 154.408, 143.457],
-  ["M6", 154.408, 148.857],
   ["M6", 165.288, 3.057],
   ["M6", 165.288, 8.457],
   ["M6", 165.288, 13.857],
@@ -725,8 +702,7 @@ sources.VDD = [
   ["M6", 165.288, 127.257],
   ["M6", 165.288, 132.657],
   ["M6", 165.288, 138.057],
-  ["M6", 165.288, 143.457],
-  ["M6", 165.288, 148.857]
+  ["M6", 165.288, 143.457]
 ]
 sources.VSS = [
   ["M6", 6.440, 2.673],
@@ -756,7 +732,6 @@ sources.VSS = [
   ["M6", 6.440, 132.273],
   ["M6", 6.440, 137.673],
   ["M6", 6.440, 143.073],
-  ["M6", 6.440, 148.473],
   ["M6", 11.880, 2.673],
   ["M6", 11.880, 8.073],
   ["M6", 11.880, 13.473],
@@ -784,7 +759,6 @@ sources.VSS = [
   ["M6", 11.880, 132.273],
   ["M6", 11.880, 137.673],
   ["M6", 11.880, 143.073],
-  ["M6", 11.880, 148.473],
   ["M6", 17.320, 2.673],
   ["M6", 17.320, 8.073],
   ["M6", 17.320, 13.473],
@@ -812,7 +786,6 @@ sources.VSS = [
   ["M6", 17.320, 132.273],
   ["M6", 17.320, 137.673],
   ["M6", 17.320, 143.073],
-  ["M6", 17.320, 148.473],
   ["M6", 22.760, 2.673],
   ["M6", 22.760, 8.073],
   ["M6", 22.760, 13.473],
@@ -840,7 +813,6 @@ sources.VSS = [
   ["M6", 22.760, 132.273],
   ["M6", 22.760, 137.673],
   ["M6", 22.760, 143.073],
-  ["M6", 22.760, 148.473],
   ["M6", 28.200, 2.673],
   ["M6", 28.200, 8.073],
   ["M6", 28.200, 13.473],
@@ -868,7 +840,6 @@ sources.VSS = [
   ["M6", 28.200, 132.273],
   ["M6", 28.200, 137.673],
   ["M6", 28.200, 143.073],
-  ["M6", 28.200, 148.473],
   ["M6", 33.640, 2.673],
   ["M6", 33.640, 8.073],
   ["M6", 33.640, 13.473],
@@ -896,7 +867,6 @@ sources.VSS = [
   ["M6", 33.640, 132.273],
   ["M6", 33.640, 137.673],
   ["M6", 33.640, 143.073],
-  ["M6", 33.640, 148.473],
   ["M6", 39.080, 2.673],
   ["M6", 39.080, 8.073],
   ["M6", 39.080, 13.473],
@@ -924,7 +894,6 @@ sources.VSS = [
   ["M6", 39.080, 132.273],
   ["M6", 39.080, 137.673],
   ["M6", 39.080, 143.073],
-  ["M6", 39.080, 148.473],
   ["M6", 44.520, 2.673],
   ["M6", 44.520, 8.073],
   ["M6", 44.520, 13.473],
@@ -952,7 +921,6 @@ sources.VSS = [
   ["M6", 44.520, 132.273],
   ["M6", 44.520, 137.673],
   ["M6", 44.520, 143.073],
-  ["M6", 44.520, 148.473],
   ["M6", 55.400, 2.673],
   ["M6", 55.400, 8.073],
   ["M6", 55.400, 13.473],
@@ -980,7 +948,6 @@ sources.VSS = [
   ["M6", 55.400, 132.273],
   ["M6", 55.400, 137.673],
   ["M6", 55.400, 143.073],
-  ["M6", 55.400, 148.473],
   ["M6", 66.280, 2.673],
   ["M6", 66.280, 8.073],
   ["M6", 66.280, 13.473],
@@ -1008,7 +975,6 @@ sources.VSS = [
   ["M6", 66.280, 132.273],
   ["M6", 66.280, 137.673],
   ["M6", 66.280, 143.073],
-  ["M6", 66.280, 148.473],
   ["M6", 77.160, 2.673],
   ["M6", 77.160, 8.073],
   ["M6", 77.160, 13.473],
@@ -1036,7 +1002,6 @@ sources.VSS = [
   ["M6", 77.160, 132.273],
   ["M6", 77.160, 137.673],
   ["M6", 77.160, 143.073],
-  ["M6", 77.160, 148.473],
   ["M6", 88.040, 2.673],
   ["M6", 88.040, 8.073],
   ["M6", 88.040, 13.473],
@@ -1064,7 +1029,6 @@ sources.VSS = [
   ["M6", 88.040, 132.273],
   ["M6", 88.040, 137.673],
   ["M6", 88.040, 143.073],
-  ["M6", 88.040, 148.473],
   ["M6", 98.920, 2.673],
   ["M6", 98.920, 8.073],
   ["M6", 98.920, 13.473],
@@ -1092,7 +1056,6 @@ sources.VSS = [
   ["M6", 98.920, 132.273],
   ["M6", 98.920, 137.673],
   ["M6", 98.920, 143.073],
-  ["M6", 98.920, 148.473],
   ["M6", 109.800, 2.673],
   ["M6", 109.800, 8.073],
   ["M6", 109.800, 13.473],
@@ -1120,7 +1083,6 @@ sources.VSS = [
   ["M6", 109.800, 132.273],
   ["M6", 109.800, 137.673],
   ["M6", 109.800, 143.073],
-  ["M6", 109.800, 148.473],
   ["M6", 115.240, 2.673],
   ["M6", 115.240, 8.073],
   ["M6", 115.240, 13.473],
@@ -1148,7 +1110,6 @@ sources.VSS = [
   ["M6", 115.240, 132.273],
   ["M6", 115.240, 137.673],
   ["M6", 115.240, 143.073],
-  ["M6", 115.240, 148.473],
   ["M6", 120.680, 2.673],
   ["M6", 120.680, 8.073],
   ["M6", 120.680, 13.473],
@@ -1176,7 +1137,6 @@ sources.VSS = [
   ["M6", 120.680, 132.273],
   ["M6", 120.680, 137.673],
   ["M6", 120.680, 143.073],
-  ["M6", 120.680, 148.473],
   ["M6", 126.120, 2.673],
   ["M6", 126.120, 8.073],
   ["M6", 126.120, 13.473],
@@ -1204,7 +1164,6 @@ sources.VSS = [
   ["M6", 126.120, 132.273],
   ["M6", 126.120, 137.673],
   ["M6", 126.120, 143.073],
-  ["M6", 126.120, 148.473],
   ["M6", 131.560, 2.673],
   ["M6", 131.560, 8.073],
   ["M6", 131.560, 13.473],
@@ -1232,7 +1191,6 @@ sources.VSS = [
   ["M6", 131.560, 132.273],
   ["M6", 131.560, 137.673],
   ["M6", 131.560, 143.073],
-  ["M6", 131.560, 148.473],
   ["M6", 137.000, 2.673],
   ["M6", 137.000, 8.073],
   ["M6", 137.000, 13.473],
@@ -1260,7 +1218,6 @@ sources.VSS = [
   ["M6", 137.000, 132.273],
   ["M6", 137.000, 137.673],
   ["M6", 137.000, 143.073],
-  ["M6", 137.000, 148.473],
   ["M6", 142.440, 2.673],
   ["M6", 142.440, 8.073],
   ["M6", 142.440, 13.473],
@@ -1288,7 +1245,6 @@ sources.VSS = [
   ["M6", 142.440, 132.273],
   ["M6", 142.440, 137.673],
   ["M6", 142.440, 143.073],
-  ["M6", 142.440, 148.473],
   ["M6", 147.880, 2.673],
   ["M6", 147.880, 8.073],
   ["M6", 147.880, 13.473],
@@ -1316,7 +1272,6 @@ sources.VSS = [
   ["M6", 147.880, 132.273],
   ["M6", 147.880, 137.673],
   ["M6", 147.880, 143.073],
-  ["M6", 147.880, 148.473],
   ["M6", 153.320, 2.673],
   ["M6", 153.320, 8.073],
   ["M6", 153.320, 13.473],
@@ -1343,6 +1298,5 @@ sources.VSS = [
   ["M6", 153.320, 126.873],
   ["M6", 153.320, 132.273],
   ["M6", 153.320, 137.673],
-  ["M6", 153.320, 143.073],
-  ["M6", 153.320, 148.473]
+  ["M6", 153.320, 143.073]
 ]
