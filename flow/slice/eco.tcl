@@ -49,6 +49,14 @@ foreach fix $eco_hold_buffers {
 }
 puts "eco: $index listed hold buffers"
 
+# Repair slew and capacitance on the routed wires
+# Repair before routing judged the scan enable nets by estimated wires, and the routed ones
+# broke the slew limit at 10 pins (0.42 ns against 0.32, the slice's third route run).
+if {"design" in $eco_repairs} {
+  repair_design -slew_margin 20 -cap_margin 20
+  puts "eco: repaired slew and capacitance"
+}
+
 # Repair setup and hold as listed
 if {"setup" in $eco_repairs} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -117,6 +125,27 @@ for {set attempt 1} {[dict size $nets]} {incr attempt} {
   }
 }
 if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
+
+# Route the nets at the markers again
+# The router's repair passes also rip up untouched neighbours and clock nets, and can stop on
+# markers that no later pass clears (42 in the slice's third route run, most on clock nets
+# beside the rails). Those nets lose their wires and are routed afresh, up to twice.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set marked {}
+  set channel [open $report_dir/eco_drc.rpt r]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] $net }
+  }
+  close $channel
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round routes the [dict size $marked] nets at $violations markers afresh"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "eco: $violations violations left by the router"
 
 # Fill the rows again
