@@ -39,3 +39,8 @@ hsd_top route 11,place,-307.1,-100964.9,-31.6,0,,4723.1
 hsd_top route 11,cts,-9.1,-9.1,7.4,,,
 hsd_top route 11,global_route,15.2,0.0,10.0,0,,
 hsd_top route 11,route,26.1,0.0,-59.0,,133,5745.2
+hsd_slice route 3,place,7.8,0.0,5.6,0,,6026.4
+hsd_slice route 3,global_route,6.2,0.0,10.0,0,,
+hsd_slice route 3,route,14.0,0.0,5.4,0,0,
+hsd_slice route 3,eco,14.0,0.0,10.0,0,42,6887.5
+hsd_slice route 3,signoff,15.6,0.0,10.0,0,0,6893.5

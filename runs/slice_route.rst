@@ -282,3 +282,79 @@ Open items
   before the ECO took over that name. Its files were renamed to ``route`` and
   its input stamp refreshed, which the next rebuild replaces.
 - Every bank path is an estimate, because the bank has only a typical view.
+Route run 3: the 53% outline
+----------------------------
+
+The first routed slice filled 50.0% of its core, with its lowest rows empty.
+Route run 3 rebuilds the slice from synthesis at the specification's 53%: the
+width stays at 169.344 um, which the 408 spine-edge pins and the four bank
+columns need, and the height comes from the area, with the growth from
+synthesis to layout measured on route run 2 (7,022 um2 of logic and taps from
+5,892 um2 synthesized, 1.19 times). The floorplan gives 146.880 um (17 periods
+of the tracks' 8.64 um), 24,873 um2 against the goal of 24,993 um2. The run was
+``make views`` at 6 threads with the flow that commits ``b5ea879`` (outline)
+and ``0c72048`` (views) hold, then ``make gds`` and ``signoff run
+signoff/hsd_slice.toml`` on the result, with the feed points of commit
+``07cc347`` and the virus of ``daa0040``.
+
+=============================== ================== ==================
+Figure                          Route run 2        Route run 3
+=============================== ================== ==================
+Die                             169.344 x 155.520  169.344 x 146.880
+Core                            25,278 um2         23,834 um2
+Utilization, placed / routed    not kept / 50.0%   49.3% / 53.0%
+Placement setup WNS at SS       +1.3 ps            +7.8 ps
+Global route overflow           0                  0
+Global route setup / hold       +9.3 / +10.0 ps    +6.2 / +10.0 ps
+Detailed route passes, time     5, 81 min          5, 52 min
+Routed setup / hold (flow)      +26.1 / -1.4 ps    +14.0 / +5.8 ps
+Placed cells (sign-off)         48,836             48,745
+Signal wire (sign-off)          330,872 um         333,423 um
+=============================== ================== ==================
+
+The router's passes left 13,205, 1,408, 1,074, 13 and 0 violations. The
+height cut took the empty rows: cells still keep clear of the lowest 20 um or
+so, because the placer packs the logic between the banks and the pins, and
+the routed picture above is this run's.
+
+The ECO added 83 hold cells. Its router hit a pin without an access point
+(DRT-1231, ``u_adder_tree/_2709_/SI``), routed again as the stage does, and
+then stopped on 42 markers through 57 repair passes, most of them on clock
+nets (``clknet_0_clk``, ``clknet_1_0_0_clk``) beside the M1 and M2 rails. The
+router's repair passes rip up untouched neighbours and clock nets as well.
+The sign-off run's own router check found no marker on that database.
+
+Sign-off on that database ended in SIGNOFF FAIL with 27 checks passed:
+
+=============== ==========================================================
+Check           Result
+=============== ==========================================================
+slack           54 of 54; setup +15.6 ps at SS, hold +10.0 ps at FF
+ir              2 of 2; VSS 0.63% (4.39 mV) at (50, 124) um, VDD 0.54%
+                (3.81 mV) at (64, 140) um, both in the west pin channel
+                between the bank columns (limit 0.8% at virus power)
+power           50.1 mW on test=virus, 22.7 mW in the banks (slice 1,
+                gathering)
+routing, drc    0 router markers; 0 DRC violations in the windows checked
+electrical      10 of 19: slew over 0.32 ns at 10 pins at every corner, the
+                worst ``scan_enable_3_35/A`` at 0.424 ns
+record          16 of 22: the figures changed from the recorded row (die,
+                core, power, the virus window and bank_access_pct)
+=============== ==========================================================
+
+The slew misses sit on scan enable nets, which repair before routing judged by
+estimated wires. The ECO stage now repairs slew and capacitance on the routed
+wires with 20% margins, and routes the nets at the router's markers afresh when
+markers remain (the 39 such nets routed clean in a trial on the ECO's
+database). The slice's power now comes from a gathering slice (specification,
+section Power virus and IR drop), 50.1 mW against the loading slice's 41.9 mW.
+
+.. image:: hsd_slice_ir.png
+
+The IR map is VDD at the virus power of this run, before any hot-spot fix.
+Static drop is linear in current, so at 1.25 times the virus power the worst
+drops are 0.68% (VDD) and 0.78% (VSS) against the slice's 1.0%. The hot spots
+stand in the pin channels between the bank columns, where the crossbar runs.
+
+The ECO was started again with those changes (commit ``f3218cc``); its result
+and a whole sign-off run with ``--record`` are not yet part of this record.
