@@ -44,3 +44,6 @@ hsd_slice route 3,global_route,6.2,0.0,10.0,0,,
 hsd_slice route 3,route,14.0,0.0,5.4,0,0,
 hsd_slice route 3,eco,14.0,0.0,10.0,0,42,6887.5
 hsd_slice route 3,signoff,15.6,0.0,10.0,0,0,6893.5
+hsd_top route 12,place,-220.2,-9161.2,-83.2,0,,4664.2
+hsd_top route 12,cts,18.1,0.0,7.8,,,
+hsd_top route 12,global_route,15.2,0.0,10.0,0,,

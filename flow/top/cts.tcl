@@ -172,7 +172,9 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clust
 # The builder hangs the BIST done synchronizer, 130 um east of the TAP beside bist_done_reg,
 # on a tck leaf at the TAP: 138 ps clock slew at TT against the 60 ps limit (route run 10).
 # Repair leaves clock nets alone, so sinks beyond the reach of their leaf driver move onto a
-# clock buffer at their centre.
+# clock buffer at their centre. That buffer hangs beside the leaf driver, on its input, so the
+# sinks keep their depth in the tree: below the leaf, one axil_clk register came 45 ps after
+# the others (route run 12).
 proc buffer_far_sinks {net} {
   global clock_sink_reach
   set driver [$net getFirstOutput]
@@ -200,8 +202,11 @@ proc buffer_far_sinks {net} {
     incr sum_y $y
   }
   set count [llength $far]
+  set source $net
+  set input [[$driver getInst] findITerm A]
+  if {$input ne "NULL"} { set source [$input getNet] }
   set feed [add_clock_buffer [$net getName]_far [ord::dbu_to_microns [expr {$sum_x / $count}]] \
-    [ord::dbu_to_microns [expr {$sum_y / $count}]] $net]
+    [ord::dbu_to_microns [expr {$sum_y / $count}]] $source]
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $feed
