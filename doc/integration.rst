@@ -52,31 +52,32 @@ wide and 0.480 um deep, on an M5 track.
 =========================================== ===== ========== ===================
 Ports, west to east                         Pins  Pitch (um) x (um)
 =========================================== ===== ========== ===================
-``s_axis_plane_tdata[0]`` to ``[255]``      256   1.488      161.244 to 540.684
-``s_axis_plane_`` tvalid, tready, tlast,    7     1.488      542.172 to 551.100
-tdest[0] to [2], tuser
-``m_axis_cand_tdata[0]`` to ``[63]``        64    0.432      553.548 to 580.764
-``m_axis_cand_`` tvalid, tready, tlast      3     0.432      581.196 to 582.060
-``s_axil_*``, awaddr first, rready last     106   0.432      584.508 to 629.868
-tck, tms, tdi, tdo, trst_n                  5     0.432      632.316 to 634.044
-``scan_in[0]`` to ``[71]``                  72    0.432      636.492 to 667.164
-``scan_out[0]`` to ``[71]``                 72    0.432      667.596 to 698.268
-scan_enable, test_mode                      2     0.432      698.700, 699.132
-clk, rst_n, axil_clk, axil_rst_n            4     0.432      701.580 to 702.876
+``s_axis_plane_*``, tdata[0] to [255],      263   1.392      173.820 to 538.524
+then tvalid, tready, tlast, tdest, tuser
+``m_axis_cand_*``, tdata[0] to [63], then   67    0.432      540.972 to 570.684
+tvalid, tready, tlast
+``s_axil_*``, awaddr first, rready last     106   0.432      573.132 to 620.172
+tck, tms, tdi, tdo, trst_n                  5     0.432      622.620 to 624.348
+``scan_in[0:71]``, ``scan_out[0:71]``,      146   0.432      627.084 to 692.316
+scan_enable, test_mode
+clk, rst_n, axil_clk, axil_rst_n            4     0.432      694.764 to 696.060
 =========================================== ===== ========== ===================
 
-The positions are pin centres from the die's south-west corner. Bit k of the
-plane input stands at x = 161.244 + 1.488 k um, and bit k of the candidate
-output at x = 553.548 + 0.432 k um. Place the controller so that its bit k
-faces the pin of the same index, and the buses run straight across the
-boundary without crossing. This holds for the block placed R0. A mirror about
-the vertical axis (MY) reverses the order, and any other orientation takes the
-pins off the controller's edge. The pin script (``flow/top/pin_order.tcl``)
-reads the port table itself, so a controller with another order needs the
-table reordered and the floorplan built again.
+The positions are pin centres from the die's south-west corner, as the top's
+floorplan of route run 12 placed them. Each pin stands on the M5 track nearest
+its place that keeps 0.1 um from every M5 strap pair of the grid, so the
+plane input keeps its 1.392 um pitch only between strap pairs, and the other
+interfaces run on from clear track to clear track. Read the exact positions
+from the top's LEF. Place the controller so that its bit k faces the pin of
+the same index, and the buses run straight across the boundary without
+crossing. This holds for the block placed R0. A mirror about the vertical
+axis (MY) reverses the order, and any other orientation takes the pins off
+the controller's edge. The pin script (``flow/top/pin_order.tcl``) reads the
+port table itself, so a controller with another order needs the table
+reordered and the floorplan built again.
 
-The 712.368 um edge holds 14,841 M5 tracks, 25.1 for each pin. The plane input
-takes every 31st track, the widest pitch that leaves room for the other
+The 712.368 um edge holds 14,841 M5 tracks, 25.1 for each pin. The plane
+input takes every 29th track, the widest pitch that leaves room for the other
 interfaces east of it. The others take every ninth track, with 2 um between
 interfaces.
 
@@ -447,7 +448,15 @@ File                                        Content
 ``build/*/scan_chains.txt``                 Chain order of each level
 =========================================== =============================================
 
-The flow writes no abstract or timing model of ``hsd_top`` itself.
+``make handoff`` collects every view of both levels into ``build/handoff``
+with a manifest: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and a
+stand-alone SDC for each mode. The top's LEF and Liberty are written there
+from its final database. The slice's views come as a late copy for setup and
+an early one (``_min``) for hold at each corner, because one clock-to-output
+arc per pin cannot hold both a pin's longest and shortest path. Read them
+with ``read_liberty -max`` and ``-min``. The top's own Liberty is the plain
+model, with one arc per pin and no OCV inside its setup and hold arcs, so
+time the chip's paths into and out of the top flat where hold is close.
 
 Estimates and open items
 ------------------------
@@ -457,10 +466,11 @@ and late in place of corners. Every path through a bank rests on that view, so
 the slice's setup and hold figures, its timing views and every top or flat
 timing figure through a bank are estimates. The bank's Liberty also gives its
 power (1.345 pJ on each clock edge and 129 uW of leakage), so the virus power
-and both levels' IR drops rest on it too. The virus reaches 44.5% of
-bank-cycles by chip enable, not every bank in every cycle, and the bank power
-is counted at its clocked figure because every bank clock runs (design review,
-row 14). The die power of the specification's first sheet, its current per
+and both levels' IR drops rest on it too. The virus reaches 70.0% of
+bank-cycles by chip enable, not every bank in every cycle (no workload can
+pass 79.0% within the frozen RTL), and the bank power is counted at its
+clocked figure because every bank clock runs (design review, rows 14 and
+28). The die power of the specification's first sheet, its current per
 bump and the current per bump given above are estimates as well.
 
 The open items at the top, from route run 11, are these:
