@@ -117,6 +117,27 @@ for {set attempt 1} {[dict size $nets]} {incr attempt} {
   }
 }
 if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
+
+# Route the nets at the markers again
+# The router's repair passes also rip up untouched neighbours and clock nets, and can stop on
+# markers that no later pass clears (42 in the slice's third route run). Those nets lose their
+# wires and are routed afresh, up to twice.
+for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
+  set marked {}
+  set channel [open $report_dir/eco_drc.rpt r]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set marked [$net getName] $net }
+  }
+  close $channel
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round routes the [dict size $marked] nets at $violations markers afresh"
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 puts "eco: $violations violations left by the router"
 
 # Check antennas on the rerouted nets
