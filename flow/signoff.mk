@@ -138,7 +138,7 @@ $(FLAT_RUNS): signoff-flat-%: signoff-slice-run signoff-top-run | $(CHECK_KIT_LI
 	  scripts/flat_timing.tcl $(CHECK_STATUS)/slice_signoff.hash $(CHECK_STATUS)/top_signoff.hash))
 
 # Each of these scripts on the inputs that it must fail
-BAD_INPUTS := scan_broken_chain scan_stuck_enable four_state_x flat_timing_tight flat_timing_open
+BAD_INPUTS := scan_broken_chain scan_stuck_enable four_state_x flat_timing_tight flat_timing_open handoff_unlisted
 BAD_scan_broken_chain = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_broken_chain/netlist.v \
   --order scan_pair=tests/cases/scan_broken_chain/scan_chains.txt --clock clk --work $(CHECKS)/scan_broken_chain
 BAD_scan_stuck_enable = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_stuck_enable/netlist.v \
@@ -152,12 +152,16 @@ BAD_flat_timing_open = $(call FLAT_TIMING,func,SS,FLAT_TOP=tiny_top FLAT_BLOCK=t
   FLAT_SDC=tests/cases/flat_timing_open/func.sdc FLAT_TOP_OUT=tests/cases/flat_timing_open/top \
   FLAT_BLOCK_OUT=tests/cases/flat_timing_tight/block FLAT_REPORTS=$(CHECKS)/flat_timing_open)
 
+BAD_handoff_unlisted = tclsh flow/handoff/manifest.tcl tests/cases/handoff_unlisted \
+  tests/cases/handoff_unlisted/hsd_slice/hsd_slice.lef
+
 # The failure that each bad input must give
 EXPECT_scan_broken_chain := FAIL chain 1 is broken: the chain ends on the constant 0
 EXPECT_scan_stuck_enable := FAIL chain 1: .* bits wrong
 EXPECT_four_state_x := FAIL done_valid unknown
 EXPECT_flat_timing_tight := FAIL func_ss: setup slack
 EXPECT_flat_timing_open := FAIL func_ss: 1 unconstrained endpoints
+EXPECT_handoff_unlisted := FAIL tests/cases/handoff_unlisted/hsd_slice/notes.txt is not a hand-off view
 
 check-signoff-scripts: | $(CHECK_KIT_LIBS)
 	@mkdir -p $(CHECK_LOGS)
