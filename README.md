@@ -11,52 +11,57 @@ under a top level (`hsd_top`), 64 SRAM macros in all.
 
 ![Slice after routing](runs/hsd_slice_route.png)
 
-The picture shows one slice after routing and its ECO: signal wires on M3
-(green), M4 (yellow), M5 (red) and M6 (violet), with the four bank columns
-against the north (spine) edge. The routed top is in runs/hsd_top_route.png
-(route run 11: the slices as outlines, the M7 corridors over the south row,
-the band along the south edge and the spine between the rows), its placement
-in runs/hsd_top_place_r10.png, its corridors in runs/hsd_top_corridors.png,
-and the slice's IR maps in runs/hsd_slice_ir.png (sign-off run, 0.67%) and
-runs/hsd_slice_ir_first.png (before the corridor straps, 2.12%).
+The picture shows one slice after routing at the 53% outline (169.344 x
+146.880 um, route run 3): signal wires on M3 (green), M4 (yellow), M5 (red)
+and M6 (violet), with the four bank columns against the north (spine) edge.
+The routed top of the previous outline is in runs/hsd_top_route.png (route run
+11: the slices as outlines, the M7 corridors over the south row, the band
+along the south edge and the spine between the rows), its placement in
+runs/hsd_top_place_r10.png and its corridors in runs/hsd_top_corridors.png.
+The slice's IR map at the virus power is runs/hsd_slice_ir.png (route run 3,
+before any hot-spot fix; at 1.25 times the virus power its worst drops are
+0.68% VDD and 0.78% VSS), and runs/hsd_top_ir.png is the top's map of route
+run 10, the previous outline.
 
 ## Targets and results
 
-The slice's figures come from its whole sign-off run on commit `c9ba2e1`
-(`signoff run signoff/hsd_slice.toml`, ECO 2 database, feed points of the
-top's corridor straps), which ends in SIGNOFF PASS and whose figures are in
-runs/signoff.csv and runs/slice_route.rst; the slice rebuilt from a clean
-build area on commit `efea02e` gave the same figures and again SIGNOFF PASS
-(runs/top_route.rst, route run 9). Bench, coverage and mutant
-figures of the top come from CI. The routed top's flow figures come from route
-run 11 (commits `fa0daf7` to `8c8274a`, runs/top_route.rst and "hsd_top
-route 11" in runs/runs.csv), which has had no whole sign-off run yet. The
-top's sign-off figures (power, IR, gate-level simulation, DRC, LVS) and flat
-timing still come from route run 10's whole run (commit `0b3134d`,
-`signoff run signoff/hsd_top.toml -j 10`, runs/top_signoff.txt).
-CI passed on clean clones of commits `fa0daf7` (9 steps, 569 s) and `ea1c928` (9 steps, 662 s). Slack is at
-SS (0.63 V, 100 C) with 5% OCV unless stated, and every path through a bank
-rests on its typical-only view, so those figures are estimates.
+Both levels are being rebuilt at the specification's 53% partition
+utilization. The slice's figures come from route run 3 at the new outline
+and its sign-off run (`signoff run signoff/hsd_slice.toml` on its first ECO
+database, runs/slice_route.rst), which passes 27 checks and fails electrical
+(10 scan enable pins over the slew limit, which the reworked ECO stage now
+repairs) and record. The top's figures of the new outline come from route
+run 12 through global routing (runs/top_route.rst, "hsd_top route 12" in
+runs/runs.csv); its detailed routing was still running when these records
+were written. The top's sign-off figures (power, IR, gate-level simulation,
+DRC, LVS) and flat timing still come from route run 10's whole run on the
+previous outline (commit `0b3134d`, `signoff run signoff/hsd_top.toml -j 10`,
+runs/top_signoff.txt). Bench, coverage and mutant figures of the top come
+from CI, which passed on a clean clone of commit `f07ff52` (9 steps, 826 s).
+Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
+path through a bank rests on its typical-only view, so those figures are
+estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +29.4 ps routed (sign-off, every mode and corner); top +26.1 ps routed (route run 11, router's extraction), +15.2 ps at global route; route run 10's sign-off run -9.7 ps, flat -9.7 ps | sign-off; "hsd_top route 11"; flat timing |
-| Hold at SS, TT and FF | slack >= 0 | slice +9.1 ps at FF routed (sign-off); top -59.0 ps at FF and -11.8 ps at SS routed (route run 11, router's extraction; column 3 slices to the spine), +10.0 ps at global route; route run 10's sign-off run -35.0 ps at FF and -163.1 ps in shift mode, flat -47.8 ps at FF | sign-off; "hsd_top route 11"; flat timing |
-| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 50.2 ps, port registers 30.7 ps (the clocks check passes); top port registers within 30.5 ps at SS after the tree | sign-off; "hsd_top route 7" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.6 ps routed (sign-off, route run 3, every mode and corner); top +15.2 ps at global route (route run 12); route run 11 +26.1 ps routed (router's extraction); route run 10's sign-off run -9.7 ps, flat -9.7 ps | sign-off; "hsd_top route 12"; flat timing |
+| Hold at SS, TT and FF | slack >= 0 | slice +10.0 ps at FF routed (sign-off, route run 3); top +10.0 ps at FF at global route on the early slice views (route run 12); route run 11 -59.0 ps at FF routed on the old views, -112.5 ps read with the early views; route run 10's sign-off run -35.0 ps at FF and -163.1 ps in shift mode, flat -47.8 ps at FF | sign-off; "hsd_top route 12"; flat timing |
+| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes, route run 3); top clk port registers within 31.2 ps of an 815.9 ps mean at SS after the tree (route run 12) | sign-off; "hsd_top route 12" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
-| SLVT share per level | at most 28% | slice 0.1% routed; top 0.7% routed (234 of 35,144 cells) | scripts/check_slvt.tcl; "hsd_top route 11" |
-| Partition utilization | 53% | 50.0% routed | sign-off |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (routed top) | scripts/check_channels.tcl, "hsd_top route 11" |
+| SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells, route run 3); top 0.7% routed (234 of 35,144 cells, route run 11) | scripts/check_slvt.tcl; "hsd_top route 11" |
+| Partition utilization | 53% | 53.0% routed (route run 3) | sign-off; scripts/check_utilization.tcl |
+| Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (route run 12's floorplan) | scripts/check_channels.tcl |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 133 router violations left (route run 11) | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice at virus power) | slice 0.67% VDD, 0.56% VSS (ir check passes); top VDD 57.77% worst, 0.45% average, on the band's top rail, which had no via to the grid; VSS 2.02% worst, inside slice 2 (route run 10's sign-off run; the ir check fails both; route run 11 adds the vias, not yet judged) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.63% VSS and 0.54% VDD at virus power on the gathering slice (0.78% and 0.68% at 1.25 times; ir check passes, route run 3); top VDD 57.77% worst on the band's top rail, which had no via to the grid, VSS 2.02% inside slice 2 (route run 10's sign-off run, previous outline; route runs 11 and 12 add the vias, not yet judged) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
-| Power virus bank accesses | every bank every cycle | 44.5% of bank-cycles by chip enable; every bank clock runs | test=virus |
-| Power on test=virus | none set | slice 41.9 mW, 23.5 mW of it in the banks; die 371.7 mW (route run 10) | sign-off |
+| Power virus bank accesses | every bank every cycle | 70.0% of bank-cycles by chip enable (44.5% before); the cap within the frozen RTL is 79.0%, 75.4% with one slice loading; every bank clock runs | test=virus; specification, Power virus |
+| Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 371.7 mW (route run 10, loading slice's power) | sign-off |
 | Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 10's final netlist) | sign-off (gatesim) |
 | Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on route run 11's routed netlist | scripts/scan_shift.py |
-| Size | about 206,000 cells, 64 SRAM macros | slice 48,836 placed cells routed, so about 390,700 in the slices and 35,144 at the routed top (the size check passes at both levels) | sign-off; "hsd_top route 11" |
+| Size | about 206,000 cells, 64 SRAM macros | slice 48,745 placed cells routed (route run 3), so about 390,000 in the slices, and 35,792 at the top after its tree (route run 12); the size check passes at both levels | sign-off; "hsd_top route 12" |
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
 
@@ -64,50 +69,52 @@ rests on its typical-only view, so those figures are estimates.
 
 The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 (specification, section RTL freeze): from here on an RTL change needs a
-reason from a report, a review or a failing test. The slice is routed to GDS
-with its hand-off views and passes its whole sign-off run. Route run 10
-(commits `da3570e` and `0b3134d`) took the top through every stage and a
-whole sign-off run of `signoff/hsd_top.toml` in every mode and corner for
-the first time. That run ends in SIGNOFF FAIL with ten checks open, each
-listed in `signoff/pending` with its figure (runs/top_route.rst, route run
-10). Route run 11 (commits `fa0daf7` to `8c8274a`) legalizes the band
-without its column fences, so that detailed routing ends after six passes
-with 133 violations instead of 2,827. It meets setup (+26.1 ps at SS) and
-misses hold by 59.0 ps at FF on the paths from column 3's slices to the
-spine (runs/top_route.rst, route run 11). Its ECO round for that hold miss
-(commit `fe6e4e4`) and its whole sign-off run had not ended when these
-records were written.
+reason from a report, a review or a failing test.
 
-Open items:
+Both levels are being rebuilt at the 53% outline. The slice's route run 3 is
+routed to GDS with its views at 169.344 x 146.880 um and 53.0% utilization,
+and its sign-off run fails only electrical (slew at 10 scan enable pins) and
+record. Its ECO stage was started again with slew repair on the routed wires
+(commit `f3218cc`), and that run had not ended when these records were
+written. The top's route run 12 has the new die (712.368 x 356.130 um), pins
+clear of the strap pairs, slices that share their column's climb with the
+spine registers, and slice views with the slice's own OCV in a late and an
+early copy. It reached global routing with no overflow, setup +15.2 ps and
+hold +10.0 ps, and its detailed routing had not ended when these records were
+written. The top's last whole sign-off run is route run 10's, on the previous
+outline, which ended in SIGNOFF FAIL with ten checks open (runs/top_route.rst,
+route run 10).
 
-- The top's detailed routing leaves 133 violations (M5 spacing and shorts,
-  V4 cut spacing) in the lower band and over the south row (route run 11).
-  The deck's DRC and LVS have not been run on that layout; route run 10's GDS
-  broke 11 rules and had 300 shorts where its 2,827 markers stood.
-- Routed top hold: -59.0 ps at FF from the slices of column 3 to the spine
-  registers above them, whose clock climbs the corridor on 100.8 ps of wire
-  at FF, and -5.4 ps at the AXI4-Lite output ports. The ECO stage's hold
-  round on route run 11 (337 buffers) was routing again after a pin without
-  an access point (DRT-1231) when these records were written.
-- Route run 11 has had no whole sign-off run, so its fixes for IR drop (the
-  band's top VDD rail and the spine's lowest rail now reach the grid), slew
-  (the tie cells, 25% repair margins), clock slew (the TAP's done
-  synchronizer), shift-mode hold (the scan ports) and the structure and
-  macros rows are not yet judged. Route run 10's figures stand in
-  `signoff/pending`.
+Open items (each in `signoff/pending` where a check fails):
+
+- Top: routing, DRC and LVS, hold, IR, electrical, clock slew, structure,
+  macros and record are judged only by route run 10's whole run. Route runs
+  11 and 12 carry the fixes (the pins off the straps, the shared climb, the
+  views' OCV, the rail vias, tie cells, repair margins, the far clock sinks),
+  and no whole run has judged them yet.
+- The slice's electrical and record items, until the ECO's rerun has had a
+  whole sign-off run with `--record`.
 - Flat timing across the hierarchy was last run on route run 10's sign-off
-  data (hold -47.8 ps at FF). Its shift-mode endpoints that only
-  `set_max_delay` bounds (the reset bypass) are now listed apart.
-- `make signoff` has not yet been run end to end from a clean checkout: it
-  rebuilds both levels and runs two whole sign-off runs, longer than one
-  session.
+  data (hold -47.8 ps at FF). With the old views the top read hold from the
+  slices up to 350 ps better than the slices' own timing; the new early views
+  close that gap, and flat timing on the new outline has not run yet.
+- IR hot spots: the slice's worst drops stand in the pin channels between the
+  bank columns, where the crossbar runs (0.78% VSS at 1.25 times the virus
+  power, against the slice's 1.0%). The hot-spot stage of straps and vias is
+  not yet written at either level, so there is no map after fixes.
+- The power virus reaches 70.0% of bank-cycles by chip enable. No workload
+  can pass 79.0% within the frozen RTL (specification, section Power virus),
+  and the banks' Liberty charges every clock edge, so bank power counts every
+  bank as accessed.
+- `make signoff` keeps each step's result when its inputs are unchanged and
+  prints which steps it keeps and which it reruns, but it has not been run end
+  to end from a clean checkout, and no run has shown the resume on a cut-short
+  run yet.
+- `make handoff` builds every view into `build/handoff` with a manifest; it
+  was tried on route run 11's databases, not yet on the new outline. The
+  top's own Liberty is the plain model without OCV in its check arcs.
 - The slice is about twice the plan's 24,000 cells, and the chip about
-  424,000 cells against about 206,000. The reason and the cell count for
-  each LANES setting are in the specification, section Size.
-- The power virus reaches 44.5% of bank-cycles by chip enable, not every bank
-  every cycle. Word reuse caps a gathering slice near 53%. The bank's Liberty
-  charges every clock edge, and every bank clock runs in the virus, so SRAM
-  power is counted at the accessed figure (design review, row 14).
+  425,000 cells against about 206,000 (specification, section Size).
 - Surviving mutants. Top: the ranker's handling of two insertions in
   consecutive cycles, which cannot occur because a candidate takes at least
   16/LANES = 2 cycles. Slice: the test enable of a bank's clock gate
@@ -117,14 +124,13 @@ Open items:
 - CAPS reads its lane count from a constant in the top's register block,
   which must follow any change of the slice's LANES default.
 - The flow's repair stages leave `bist_en` under a false path, so the ECO
-  stage repairs its shift-mode hold. The slice's DRC check sampled 55 of 272
-  windows.
+  stage repairs its shift-mode hold. The slice's DRC check samples windows.
 - Icarus cannot compile the crossbar's variable index on the outer
   dimension of a packed array, so the four-state simulation
   (`scripts/four_state.py`) runs the top's RTL with the slice as Yosys
   elaborates it. It finds every control output known after reset.
 - The top's flow scripts repeat parts of the slice's (global route, scan,
-  clock tree, GDS, route, ECO), to be shared once the slice is next rebuilt.
+  clock tree, GDS, route, ECO), to be shared before the release run.
 
 ## Using the repository
 
@@ -151,6 +157,7 @@ it needs and calls it.
 | `make check-slice check-channels` | Own checks of utilization, SLVT share, floorplan and channel width |
 | `make check-scripts check-channels-bad check-signoff-scripts` | Each own check on a bad input, which must fail |
 | `make signoff` | Both levels from a clean checkout to GDS, the sign-off command on each and the own scripts (scan shift, four-state simulation, flat timing, utilization, SLVT share, channels) |
+| `make handoff` | Every hand-off view of both levels into `build/handoff`, with a manifest |
 | `make ci` | The continuous-integration run |
 
 A stage reruns only when the content of its inputs changes. `build/` is never
