@@ -80,8 +80,9 @@ written. The top's route run 12 has the new die (712.368 x 356.130 um), pins
 clear of the strap pairs, slices that share their column's climb with the
 spine registers, and slice views with the slice's own OCV in a late and an
 early copy. It reached global routing with no overflow, setup +15.2 ps and
-hold +10.0 ps, and its detailed routing had not ended when these records were
-written. The top's last whole sign-off run is route run 10's, on the previous
+hold +10.0 ps, and the first pass of detailed routing left 9,448 violations
+(19,944 in route run 11); the later passes had not ended when these records
+were written. The top's last whole sign-off run is route run 10's, on the previous
 outline, which ended in SIGNOFF FAIL with ten checks open (runs/top_route.rst,
 route run 10).
 
