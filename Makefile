@@ -41,12 +41,16 @@ $(KIT_LIB_DIR)/%.lib:
 
 kit: $(KIT_LIBS)
 
-# A stage's stamp holds the hash of its inputs, so its date moves only when their content changes
+# A stage's stamp holds the hash of its inputs, so its date moves only when their content changes.
+# A stage whose inputs are unchanged but whose product is missing or older than its stamp was
+# cut short last time: it reruns, and says so. A recipe that fails loses its product.
+.DELETE_ON_ERROR:
 define input_hash
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; echo "$(basename $@): kept, inputs unchanged"; \
-	 else mv $@.new $@; echo "$(basename $@): reruns, inputs changed"; fi
+	@if ! cmp -s $@.new $@; then mv $@.new $@; echo "$(basename $@): reruns, inputs changed"; \
+	 elif [ -z '$(3)' ] || [ '$(3)' -nt $@ ]; then rm -f $@.new; echo "$(basename $@): kept, inputs unchanged"; \
+	 else rm -f $@.new; echo "$(basename $@): reruns, inputs unchanged but its last run did not finish"; fi
 endef
 
 SYNTH_INPUTS := $(SLICE_RTL) flow/slice/synth.tcl $(FLOW_COMMON)
@@ -67,29 +71,29 @@ ECO_INPUTS := $(SLICE)/route.odb $(SLICE)/route.spef flow/slice/eco.tcl flow/sli
   $(FLOW_COMMON) $(BACK_END)
 
 $(SLICE)/synth.hash: FORCE
-	$(call input_hash,$(SYNTH_INPUTS),$(SLICE_RTL))
+	$(call input_hash,$(SYNTH_INPUTS),$(SLICE_RTL),$(SLICE)/synth.v)
 $(SLICE)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
-	$(call input_hash,$(FLOORPLAN_INPUTS))
+	$(call input_hash,$(FLOORPLAN_INPUTS),,$(SLICE)/floorplan.odb)
 $(SLICE)/pdn.hash: $(PDN_INPUTS) FORCE
-	$(call input_hash,$(PDN_INPUTS))
+	$(call input_hash,$(PDN_INPUTS),,$(SLICE)/pdn.odb)
 $(SLICE)/global_place.hash: $(GLOBAL_PLACE_INPUTS) FORCE
-	$(call input_hash,$(GLOBAL_PLACE_INPUTS))
+	$(call input_hash,$(GLOBAL_PLACE_INPUTS),,$(SLICE)/global_place.odb)
 $(SLICE)/place.hash: $(PLACE_INPUTS) FORCE
-	$(call input_hash,$(PLACE_INPUTS))
+	$(call input_hash,$(PLACE_INPUTS),,$(SLICE)/place.odb)
 $(SLICE)/scan.hash: $(SCAN_INPUTS) FORCE
-	$(call input_hash,$(SCAN_INPUTS))
+	$(call input_hash,$(SCAN_INPUTS),,$(SLICE)/scan.odb)
 $(SLICE)/cts.hash: $(CTS_INPUTS) FORCE
-	$(call input_hash,$(CTS_INPUTS))
+	$(call input_hash,$(CTS_INPUTS),,$(SLICE)/cts.odb)
 $(SLICE)/global_route.hash: $(GLOBAL_ROUTE_INPUTS) FORCE
-	$(call input_hash,$(GLOBAL_ROUTE_INPUTS))
+	$(call input_hash,$(GLOBAL_ROUTE_INPUTS),,$(SLICE)/global_route.odb)
 $(SLICE)/route.hash: $(ROUTE_INPUTS) FORCE
-	$(call input_hash,$(ROUTE_INPUTS))
+	$(call input_hash,$(ROUTE_INPUTS),,$(SLICE)/route.odb)
 $(SLICE)/gds.hash: $(GDS_INPUTS) FORCE
-	$(call input_hash,$(GDS_INPUTS))
+	$(call input_hash,$(GDS_INPUTS),,$(SLICE)/final.gds)
 $(SLICE)/abstract.hash: $(ABSTRACT_INPUTS) FORCE
-	$(call input_hash,$(ABSTRACT_INPUTS))
+	$(call input_hash,$(ABSTRACT_INPUTS),,$(SLICE)/views/hsd_slice.lef)
 $(SLICE)/eco.hash: $(ECO_INPUTS) FORCE
-	$(call input_hash,$(ECO_INPUTS))
+	$(call input_hash,$(ECO_INPUTS),,$(SLICE)/final.odb)
 
 # Synthesis. ABC gets a fresh temporary folder each run, so that it never reuses a merged
 # Liberty that another run left in its cache.

@@ -53,7 +53,7 @@ $(TOP)/provisional/hsd_slice_ss.lib $(TOP)/provisional/hsd_slice_tt.lib $(TOP)/p
 # the top's routing view: its obstructions on M2 to M6 are merged into the
 # area that the top blocks over each slice anyway (flow/top/routing_view.py).
 $(TOP)/views.hash: FORCE | $(TOP_VIEW_DEPS)
-	$(call input_hash,$(TOP_VIEW_FILES) flow/top/routing_view.py flow/top/config.tcl,$(SLICE_VIEWS))
+	$(call input_hash,$(TOP_VIEW_FILES) flow/top/routing_view.py flow/top/config.tcl,$(SLICE_VIEWS),$(TOP)/views/hsd_slice.lef)
 $(TOP)/views/hsd_slice.lef: $(TOP)/views.hash
 	@mkdir -p $(@D)
 	cp $(TOP_VIEW_FILES) $(@D)/
@@ -68,28 +68,28 @@ TOP_SLICE_GDS := $(wildcard $(SLICE)/final.gds)
 
 # Stage stamps
 $(TOP)/synth.hash: $(TOP)/views/hsd_slice.lef FORCE
-	$(call input_hash,$(TOP_RTL) flow/top/synth.tcl $(TOP_FLOW) $(TOP_COPIES),$(TOP_RTL))
+	$(call input_hash,$(TOP_RTL) flow/top/synth.tcl $(TOP_FLOW) $(TOP_COPIES),$(TOP_RTL),$(TOP)/synth.v)
 $(TOP)/floorplan.hash: $(TOP)/synth.v FORCE
-	$(call input_hash,$(TOP)/synth.v flow/top/floorplan.tcl flow/top/corridors.tcl flow/top/pin_order.tcl doc/interface.rst $(TOP_FLOW) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/synth.v flow/top/floorplan.tcl flow/top/corridors.tcl flow/top/pin_order.tcl doc/interface.rst $(TOP_FLOW) $(TOP_COPIES),,$(TOP)/floorplan.odb)
 $(TOP)/pdn.hash: $(TOP)/floorplan.odb FORCE
-	$(call input_hash,$(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/corridors.tcl $(TOP_FLOW))
+	$(call input_hash,$(TOP)/floorplan.odb flow/top/pdn.tcl flow/top/corridors.tcl $(TOP_FLOW),,$(TOP)/pdn.odb)
 $(TOP)/place.hash: $(TOP)/pdn.odb FORCE
-	$(call input_hash,$(TOP)/pdn.odb flow/top/place.tcl flow/top/global_router.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/pdn.odb flow/top/place.tcl flow/top/global_router.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_COPIES),,$(TOP)/place.odb)
 $(TOP)/scan.hash: $(TOP)/place.odb FORCE
-	$(call input_hash,$(TOP)/place.odb flow/top/scan.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/place.odb flow/top/scan.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/scan.odb)
 $(TOP)/cts.hash: $(TOP)/scan.odb FORCE
-	$(call input_hash,$(TOP)/scan.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/scan.odb flow/top/cts.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/cts.odb)
 $(TOP)/global_route.hash: $(TOP)/cts.odb FORCE
 	$(call input_hash,$(TOP)/cts.odb flow/top/global_route.tcl flow/top/global_router.tcl flow/top/moves.tcl \
 	  flow/top/reconnect.tcl $(TOP_SDC) $(TOP_FLOW) \
-	  $(TOP_BACK_END) $(TOP_COPIES))
+	  $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/global_route.odb)
 $(TOP)/route.hash: $(TOP)/global_route.odb FORCE
-	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/route.odb)
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
 	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_list.tcl flow/top/reconnect.tcl flow/top/global_router.tcl \
-	  $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES))
+	  $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/final.odb)
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
-	$(call input_hash,$(TOP)/final.def flow/top/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_GDS),$(TOP_SLICE_GDS))
+	$(call input_hash,$(TOP)/final.def flow/top/gds.py $(KIT_DIR)/KLayout/asap7.lyt $(TOP_SLICE_GDS),$(TOP_SLICE_GDS),$(TOP)/final.gds)
 
 # Synthesis. Each run gets a fresh temporary folder, because ABC crashes
 # ("ABC failed with status B") on a merged Liberty that an earlier run
