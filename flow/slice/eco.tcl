@@ -97,17 +97,58 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
 }
+set changed_nets [dict size $nets]
+
+# Unroute the nets of their neighbours
+# A new cell changes the pin access of the cells beside it. A net that kept its wires then
+# reached a neighbour's pin at an access point that no longer stood, and the router stopped
+# with DRT-1231 half an hour in (a scan flop's SI beside a hold buffer, the slice's third
+# route run) and began again from its first pass. The nets of every cell in the same or the
+# next row within half a micron of a changed cell are routed afresh with the changed ones.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set reach [expr {[$block micronsToDbu 0.5]}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {![string match CORE* [[$inst getMaster] getType]]} continue
+  set box [$inst getBBox]
+  dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[$box yMin] / $row_height}]
+  set low [expr {[$box xMin] - $reach}]
+  set high [expr {[$box xMax] + $reach}]
+  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+    if {![dict exists $rows $near]} continue
+    foreach entry [dict get $rows $near] {
+      lassign $entry xlo xhi other
+      if {$xhi < $low || $xlo > $high || $other in $changed} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+      }
+    }
+  }
+}
+puts "eco: $neighbours cells beside them"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco: [dict size $nets] nets to route again"
+puts "eco: [dict size $nets] nets to route again ($changed_nets of changed cells)"
 
 # Route the changes
 # The router can stop with pins that have no access point (DRT-1231) on nets that kept their
 # wires. Those nets lose their wires too, and the router runs again.
 # With nothing changed, the routed wires stand as they are and the router does not run.
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Route on 14 threads, pinned so that it repeats, since the router visits the whole slice
+# (its first pass took 17 minutes on 6 threads in the slice's third route run)
+set_thread_count 14
 set violations 0
 for {set attempt 1} {[dict size $nets]} {incr attempt} {
   utl::teeStringBegin
