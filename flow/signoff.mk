@@ -18,14 +18,16 @@ $(CHECK_KIT)/%.lib:
 
 # Inputs that every check's stamp holds besides its own
 # A step whose stamp matches keeps its last result, so a later session resumes the run where
-# it stopped. The sign-off command's version and these rules are part of every stamp.
-SIGNOFF_COMMON_INPUTS = Makefile flow/signoff.mk $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v designs/*.json) \
+# it stopped. The sign-off command's version and these rules are part of every stamp, and so is
+# the list of open items, which decides between SIGNOFF OPEN and SIGNOFF FAIL.
+SIGNOFF_COMMON_INPUTS = Makefile flow/signoff.mk signoff/pending $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.v designs/*.json) \
   design.json
 
-# Write a step's input hash to $(CHECK_STATUS)/NAME.new and keep its result when the stamp matches: $(call stamp,NAME,INPUTS)
+# Write a step's input hash to $(CHECK_STATUS)/NAME.new and keep its result when the stamp matches:
+# $(call stamp,NAME,INPUTS,FLAGS)
 define stamp
 	mkdir -p $(CHECK_STATUS) $(CHECK_LOGS); \
-	{ sha256sum $(2) $(SIGNOFF_COMMON_INPUTS) || echo missing; signoff --version 2>&1; } 2>/dev/null | sha256sum \
+	{ sha256sum $(2) $(SIGNOFF_COMMON_INPUTS) || echo missing; signoff --version 2>&1; echo '$(3)'; } 2>/dev/null | sha256sum \
 	  > $(CHECK_STATUS)/$(1).new; \
 	if cmp -s $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash && \
 	   { [ -f $(CHECK_STATUS)/$(1).pass ] || [ -f $(CHECK_STATUS)/$(1).fail ]; }; then \
@@ -46,10 +48,16 @@ define record
 	mv $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash
 endef
 
-# Run the sign-off command on a level; only SIGNOFF PASS as its last line passes: $(call verdict,NAME,CONFIG,OUT,INPUTS)
+# Run the sign-off command on a level; only SIGNOFF PASS as its last line passes:
+# $(call verdict,NAME,CONFIG,OUT,INPUTS,FLAGS)
+# FLAGS (--record, --release) are part of the step's stamp, since they change what it judges
+# or writes. SIGNOFF_JOBS sets the command's cores.
+SIGNOFF_JOBS ?= 8
+SLICE_SIGNOFF_FLAGS ?=
+TOP_SIGNOFF_FLAGS ?=
 define verdict
-	@$(call stamp,$(1),$(2) $(4)); \
-	signoff run $(2) --out $(3) > $(CHECK_LOGS)/$(1).log 2>&1; \
+	@$(call stamp,$(1),$(2) $(4),$(5)); \
+	signoff run $(2) --out $(3) -j $(SIGNOFF_JOBS) $(5) > $(CHECK_LOGS)/$(1).log 2>&1; \
 	 if [ "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)" = "SIGNOFF PASS" ]; then touch $(CHECK_STATUS)/$(1).pass; \
 	   echo "signoff: $(1) passed"; \
 	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED: $$(tail -n 1 $(CHECK_LOGS)/$(1).log)"; fi; \
@@ -79,10 +87,10 @@ TOP_SIGNOFF_INPUTS = signoff/hsd_top.limits.toml signoff/hsd_top_bumps.toml $(wi
   $(CHECK_STATUS)/slice_signoff.hash
 
 signoff-slice-run: signoff-slice-build
-	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_INPUTS))
+	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_FLAGS))
 
 signoff-top-run: signoff-top-build signoff-slice-run
-	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_INPUTS))
+	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_INPUTS),$(TOP_SIGNOFF_FLAGS))
 
 # Own checks on the routed databases
 signoff-slice-utilization: signoff-slice-build
