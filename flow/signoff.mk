@@ -49,15 +49,17 @@ define record
 endef
 
 # Run the sign-off command on a level; only SIGNOFF PASS as its last line passes:
-# $(call verdict,NAME,CONFIG,OUT,INPUTS,FLAGS)
+# $(call verdict,NAME,CONFIG,OUT,INPUTS,FLAGS,CORES)
 # FLAGS (--record, --release) are part of the step's stamp, since they change what it judges
-# or writes. SIGNOFF_JOBS sets the command's cores.
+# or writes. SIGNOFF_JOBS sets the command's cores, or SLICE_SIGNOFF_JOBS and TOP_SIGNOFF_JOBS a level's.
 SIGNOFF_JOBS ?= 8
+SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SLICE_SIGNOFF_FLAGS ?=
 TOP_SIGNOFF_FLAGS ?=
 define verdict
 	@$(call stamp,$(1),$(2) $(4),$(5)); \
-	signoff run $(2) --out $(3) -j $(SIGNOFF_JOBS) $(5) > $(CHECK_LOGS)/$(1).log 2>&1; \
+	signoff run $(2) --out $(3) -j $(6) $(5) > $(CHECK_LOGS)/$(1).log 2>&1; \
 	 if [ "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)" = "SIGNOFF PASS" ]; then touch $(CHECK_STATUS)/$(1).pass; \
 	   echo "signoff: $(1) passed"; \
 	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED: $$(tail -n 1 $(CHECK_LOGS)/$(1).log)"; fi; \
@@ -87,10 +89,10 @@ TOP_SIGNOFF_INPUTS = signoff/hsd_top.limits.toml signoff/hsd_top_bumps.toml $(wi
   $(CHECK_STATUS)/slice_signoff.hash
 
 signoff-slice-run: signoff-slice-build
-	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_FLAGS))
+	$(call verdict,slice_signoff,signoff/hsd_slice.toml,$(SIGNOFF_SLICE_OUT),$(SLICE_SIGNOFF_INPUTS),$(SLICE_SIGNOFF_FLAGS),$(SLICE_SIGNOFF_JOBS))
 
 signoff-top-run: signoff-top-build signoff-slice-run
-	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_INPUTS),$(TOP_SIGNOFF_FLAGS))
+	$(call verdict,top_signoff,signoff/hsd_top.toml,$(SIGNOFF_TOP_OUT),$(TOP_SIGNOFF_INPUTS),$(TOP_SIGNOFF_FLAGS),$(TOP_SIGNOFF_JOBS))
 
 # Own checks on the routed databases
 signoff-slice-utilization: signoff-slice-build
