@@ -161,8 +161,18 @@ it needs and calls it.
 | `make handoff` | Every hand-off view of both levels into `build/handoff`, with a manifest |
 | `make ci` | The continuous-integration run |
 
-A stage reruns only when the content of its inputs changes. `build/` is never
-committed; make rebuilds every result from the committed files.
+A stage reruns only when the content of its inputs changes, or when its last
+run did not finish; make prints for each stage whether it is kept or reruns,
+and why. `build/` is never committed; make rebuilds every result from the
+committed files.
+
+`make signoff` resumes in the same way: each step keeps its last result while
+the stamp of its inputs (its files, the rules, `signoff/pending` and the
+sign-off command's version) is unchanged, and a step that was cut short runs
+again. The level runs take their cores from `SLICE_SIGNOFF_JOBS` and
+`TOP_SIGNOFF_JOBS` (8 each by default) and extra flags of the sign-off command
+from `SLICE_SIGNOFF_FLAGS` and `TOP_SIGNOFF_FLAGS`, for example `--record`.
+Run it with `make -j2 signoff` to build the top beside the slice's sign-off.
 
 The design is described in `doc/`: the specification with its floorplan,
 clocking and derivations, the interface definition of every port and
