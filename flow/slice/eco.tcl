@@ -89,83 +89,45 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] new or resized cells"
 
-# Unroute the nets of changed cells
-set nets {}
+# Route the whole slice again from its guides
+# Global routing updates the guides of the changed nets; every signal net then loses its
+# wires and detailed routing runs as the route stage does, on those guides. Routing only the
+# changed nets, or those and the nets of the cells beside them, let the router stop on a pin
+# without an access point (DRT-1231 on u_adder_tree/_2709_/SI, a flop with no changed cell
+# within 3 um, whose access was taken by wires kept from the route stage), and then stall: at
+# 42 markers with the changed nets alone, at 1,268 markers spread over the slice with the
+# neighbours' nets as well (the slice's third route run). Routing afresh from the guides takes
+# the route stage's time and leaves no wire in the router's way.
+# With nothing changed, the routed wires stand as they are and the router does not run.
+set changed_nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set changed_nets [$net getName] 1 }
   }
 }
-set changed_nets [dict size $nets]
-
-# Unroute the nets of their neighbours
-# A new cell changes the pin access of the cells beside it. A net that kept its wires then
-# reached a neighbour's pin at an access point that no longer stood, and the router stopped
-# with DRT-1231 half an hour in (a scan flop's SI beside a hold buffer, the slice's third
-# route run) and began again from its first pass. The nets of every cell in the same or the
-# next row within half a micron of a changed cell are routed afresh with the changed ones.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set reach [expr {[$block micronsToDbu 0.5]}]
-set rows {}
-foreach inst [$block getInsts] {
-  if {![string match CORE* [[$inst getMaster] getType]]} continue
-  set box [$inst getBBox]
-  dict lappend rows [expr {[$box yMin] / $row_height}] [list [$box xMin] [$box xMax] $inst]
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set row [expr {[$box yMin] / $row_height}]
-  set low [expr {[$box xMin] - $reach}]
-  set high [expr {[$box xMax] + $reach}]
-  foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-    if {![dict exists $rows $near]} continue
-    foreach entry [dict get $rows $near] {
-      lassign $entry xlo xhi other
-      if {$xhi < $low || $xlo > $high || $other in $changed} continue
-      incr neighbours
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-      }
-    }
-  }
-}
-puts "eco: $neighbours cells beside them"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $nets] nets to route again ($changed_nets of changed cells)"
-
-# Route the changes
-# The router can stop with pins that have no access point (DRT-1231) on nets that kept their
-# wires. Those nets lose their wires too, and the router runs again.
-# With nothing changed, the routed wires stand as they are and the router does not run.
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+set nets {}
+if {[llength $changed]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set nets [$net getName] $net
+  }
+}
+puts "eco: [dict size $nets] nets to route again ([dict size $changed_nets] of changed cells)"
 
 # Route on 14 threads, pinned so that it repeats, since the router visits the whole slice
 # (its first pass took 17 minutes on 6 threads in the slice's third route run)
 set_thread_count 14
 set violations 0
-for {set attempt 1} {[dict size $nets]} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-  set routing [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$routing\n$message"]
-  if {![llength $pins] || $attempt == 3} { error "eco: detailed routing failed: $message" }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: unrouted [$net getName], since $pin had no access point"
-  }
+if {[dict size $nets]} {
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+  detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {![design_is_routed]} { error "eco: some nets are not routed" }
 }
-if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
 
 # Route the nets at the markers again
 # The router's repair passes also rip up untouched neighbours and clock nets, and can stop on
@@ -188,6 +150,13 @@ for {set round 1} {$violations > 0 && $round <= 2} {incr round} {
   set violations [detailed_route_num_drvs]
 }
 puts "eco: $violations violations left by the router"
+
+# Check antennas, as the route stage does
+if {[dict size $nets]} {
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas.txt]
+  puts "eco: $antenna_nets nets break an antenna rule"
+  if {$antenna_nets > 0} { error "eco: $antenna_nets antenna violations" }
+}
 
 # Fill the rows again
 filler_placement $filler_cells
