@@ -48,7 +48,7 @@ define record
 	mv $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash
 endef
 
-# Run the sign-off command on a level; only SIGNOFF PASS as its last line passes:
+# Run the sign-off command on a level; only a last line 'SIGNOFF PASS <level>: ...' passes:
 # $(call verdict,NAME,CONFIG,OUT,INPUTS,FLAGS,CORES)
 # FLAGS (--record, --release) are part of the step's stamp, since they change what it judges
 # or writes. SIGNOFF_JOBS sets the command's cores, or SLICE_SIGNOFF_JOBS and TOP_SIGNOFF_JOBS a level's.
@@ -60,7 +60,7 @@ TOP_SIGNOFF_FLAGS ?=
 define verdict
 	@$(call stamp,$(1),$(2) $(4),$(5)); \
 	signoff run $(2) --out $(3) -j $(6) $(5) > $(CHECK_LOGS)/$(1).log 2>&1; \
-	 if [ "$$(tail -n 1 $(CHECK_LOGS)/$(1).log)" = "SIGNOFF PASS" ]; then touch $(CHECK_STATUS)/$(1).pass; \
+	 if tail -n 1 $(CHECK_LOGS)/$(1).log | grep -q '^SIGNOFF PASS hsd_[a-z]*:'; then touch $(CHECK_STATUS)/$(1).pass; \
 	   echo "signoff: $(1) passed"; \
 	 else touch $(CHECK_STATUS)/$(1).fail; echo "signoff: $(1) FAILED: $$(tail -n 1 $(CHECK_LOGS)/$(1).log)"; fi; \
 	mv $(CHECK_STATUS)/$(1).new $(CHECK_STATUS)/$(1).hash
