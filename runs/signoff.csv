@@ -1,21 +1,21 @@
 name,figure,value
-hsd_slice,bench_bank_access_pct,44.5
+hsd_slice,bench_bank_access_pct,70
 hsd_slice,bench_cycles,15014
 hsd_slice,bench_gather_cycles_per_candidate,2.031
 hsd_slice,bench_input_cycles_per_candidate,2.988
 hsd_slice,bench_lanes,8
 hsd_slice,bench_read_to_rank_cycles,11
-hsd_slice,bench_virus_window_end_ns,7370.5
-hsd_slice,bench_virus_window_start_ns,5370.6
-hsd_slice,cell_area_um2,6900.93
-hsd_slice,core_area_um2,25278.2
-hsd_slice,die_area_um2,26336.4
+hsd_slice,bench_virus_window_end_ns,7744.5
+hsd_slice,bench_virus_window_start_ns,5744.6
+hsd_slice,cell_area_um2,6895.44
+hsd_slice,core_area_um2,23833.8
+hsd_slice,die_area_um2,24873.2
 hsd_slice,excepted_endpoints,0
 hsd_slice,exceptions,8
-hsd_slice,hold_slack_ns,0.009133
+hsd_slice,hold_slack_ns,0.008619
 hsd_slice,period_ns,1
-hsd_slice,power_mw,41.948
-hsd_slice,setup_slack_ns,0.0294
+hsd_slice,power_mw,50.1182
+hsd_slice,setup_slack_ns,0.015206
 hsd_slice,synth_cells,44122
 hsd_slice,timed_endpoints,43163
-hsd_slice,wire_length_um,330872
+hsd_slice,wire_length_um,333160
