@@ -47,3 +47,9 @@ hsd_slice route 3,signoff,15.6,0.0,10.0,0,0,6893.5
 hsd_top route 12,place,-220.2,-9161.2,-83.2,0,,4664.2
 hsd_top route 12,cts,18.1,0.0,7.8,,,
 hsd_top route 12,global_route,15.2,0.0,10.0,0,,
+hsd_slice route 3,eco from guides,15.7,0.0,8.6,0,0,
+hsd_slice route 3,signoff,15.2,0.0,8.6,0,0,6895.4
+hsd_top route 13,place,-220.2,-9161.2,,0,,4664.2
+hsd_top route 13,cts,18.1,0.0,7.4,,,
+hsd_top route 13,global_route,15.2,0.0,10.0,0,,
+hsd_top route 13,route,-18.8,-369.7,-46.3,,1679,

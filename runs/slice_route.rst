@@ -356,5 +356,98 @@ Static drop is linear in current, so at 1.25 times the virus power the worst
 drops are 0.68% (VDD) and 0.78% (VSS) against the slice's 1.0%. The hot spots
 stand in the pin channels between the bank columns, where the crossbar runs.
 
-The ECO was started again with those changes (commit ``f3218cc``); its result
-and a whole sign-off run with ``--record`` are not yet part of this record.
+ECO from the guides
+~~~~~~~~~~~~~~~~~~~
+
+The ECO with those changes was cut short twice by the end of a session, and
+the third try, which also routed afresh the nets of every cell within 0.5 um
+of a changed cell in its own or the next row (commit ``b7acbfb``), failed.
+It repaired 107 cells, took 654 cells beside them and routed 1,791 nets
+again. The router hit DRT-1231 on ``u_adder_tree/_2709_/SI`` again in its
+second pass, although no changed cell stands within 3 um of that flop, so a
+new neighbour was not the cause. Routed again, it stalled at 1,268 markers for
+61 passes, and both rounds on the marked nets (611 nets each) came back to
+1,268:
+
+.. code-block:: text
+
+   eco: 107 new or resized cells
+   eco: 654 cells beside them
+   eco: 1791 nets to route again (211 of changed cells)
+   eco: 1268 violations left by the router
+
+The markers (end-of-line 466, shorts 390, metal spacing 111, cut spacing 90,
+on M2 to M4) lay over the whole slice, on clock and scan enable nets too. The
+router's repair passes rip up whatever stands in a marker's box, and the kept
+wires of the route stage leave the new wires too little room.
+
+The ECO now keeps the cells and the guides and routes every signal net afresh
+from them, as the route stage does (commit ``35d3f2e``). It was run on route
+run 3 rebuilt from synthesis on a new machine, which gave the same routed
+figures as before (+14.0 ps setup at SS, +5.4 ps hold at SS, 48,662 cells), on
+14 threads:
+
+=============================== ============= ============= =============
+Figure                          Route stage   ECO, kept     ECO, from the
+                                              wires and     guides
+                                              neighbours
+=============================== ============= ============= =============
+Cells repaired                  -             107           107
+Nets routed                     all           1,791         49,600
+Router passes / violations      5 / 0         over 60 /     7 / 0
+                                              1,268
+Detailed routing time           24 min (6     not kept      10 min (14
+                                threads)      (14 threads)  threads)
+Setup WNS at SS                 +14.0 ps      +13.5 ps      +15.7 ps
+Hold WNS at SS / FF             +5.4 /        +20.3 /       +19.4 /
+                                -2.6 ps       +9.6 ps       +8.6 ps
+=============================== ============= ============= =============
+
+The passes left 13,235, 1,411, 1,019, 17, 4, 4 and 0 violations. The whole
+ECO stage took 13.6 minutes.
+
+Sign-off of the ECO from the guides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` with ``SLICE_SIGNOFF_FLAGS=--record`` built that database to
+GDS and views and ran ``signoff run signoff/hsd_slice.toml --record`` on it.
+It ended in SIGNOFF FAIL with 27 checks passed, and the two failed checks
+failed only on their pending rows, which nothing failed under any more:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 352 s
+           fail pending/*: nothing fails under the pending row hsd_slice:electrical: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row hsd_slice:record: remove the row
+           note: 20 figures were written to runs/signoff.csv, not compared
+
+The slew misses on the scan enable nets are gone with the repair on routed
+wires. Both rows were removed and the run was made again without
+``--record``, which compares the figures with the row just written.
+
+
+That run, ``signoff run signoff/hsd_slice.toml -j 6`` on the same database at
+commit ``35d3f2e`` with the two rows removed, ended in ``SIGNOFF PASS
+hsd_slice: 29 passed`` in 20 minutes:
+
+=============== ==========================================================
+Check           Result
+=============== ==========================================================
+slack           54 of 54; setup +15.2 ps at SS (``rst_n`` to
+                ``u_addr_gen``), hold +8.6 ps
+ir              2 of 2; VSS 0.64% (4.46 mV) at (50.6, 124.2) um, VDD 0.54%
+                (3.81 mV) at (65.3, 140.7) um (limit 0.8% at virus power)
+electrical      19 of 19; worst slew 0.296 ns at ``scan_enable_3_33/A``
+power           50.12 mW on test=virus at TT
+drc             3 of 3; the deck on 51 of the die's 255 windows
+mutants         2 of 2; 29 of 30 and 19 of 20 (survivors 6 and 102, as
+                above)
+record          22 of 22 against the row written by the run before
+=============== ==========================================================
+
+``make signoff`` reported that run as failed, because its verdict step
+compared the last line with ``SIGNOFF PASS`` alone, while the command ends
+that line with the level and its counts. The step now passes a last line that
+begins ``SIGNOFF PASS hsd_<level>:``, and its rerun through make had not ended
+when this record was written.

@@ -27,13 +27,13 @@ run 10, the previous outline.
 
 Both levels are being rebuilt at the specification's 53% partition
 utilization. The slice's figures come from route run 3 at the new outline
-and its sign-off run (`signoff run signoff/hsd_slice.toml` on its first ECO
-database, runs/slice_route.rst), which passes 27 checks and fails electrical
-(10 scan enable pins over the slew limit, which the reworked ECO stage now
-repairs) and record. The top's figures of the new outline come from route
-run 12 through global routing (runs/top_route.rst, "hsd_top route 12" in
-runs/runs.csv); its detailed routing was still running when these records
-were written. The top's sign-off figures (power, IR, gate-level simulation,
+and its ECO from the guides, built by `make signoff` at commit `35d3f2e`
+on an empty build folder, whose sign-off run (`signoff run
+signoff/hsd_slice.toml -j 6`) ends in SIGNOFF PASS with 29 checks passed
+(runs/slice_route.rst). The top's figures of the new outline come from route
+run 13 of the same build through detailed routing (runs/top_route.rst,
+"hsd_top route 13" in runs/runs.csv); its ECO was still running when these
+records were written. The top's sign-off figures (power, IR, gate-level simulation,
 DRC, LVS) and flat timing still come from route run 10's whole run on the
 previous outline (commit `0b3134d`, `signoff run signoff/hsd_top.toml -j 10`,
 runs/top_signoff.txt). Bench, coverage and mutant figures of the top come
@@ -44,8 +44,8 @@ estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.6 ps routed (sign-off, route run 3, every mode and corner); top +15.2 ps at global route (route run 12); route run 11 +26.1 ps routed (router's extraction); route run 10's sign-off run -9.7 ps, flat -9.7 ps | sign-off; "hsd_top route 12"; flat timing |
-| Hold at SS, TT and FF | slack >= 0 | slice +10.0 ps at FF routed (sign-off, route run 3); top +10.0 ps at FF at global route on the early slice views (route run 12); route run 11 -59.0 ps at FF routed on the old views, -112.5 ps read with the early views; route run 10's sign-off run -35.0 ps at FF and -163.1 ps in shift mode, flat -47.8 ps at FF | sign-off; "hsd_top route 12"; flat timing |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides, every mode and corner); top +15.2 ps at global route, -18.8 ps routed before its ECO (route run 13); route run 11 +26.1 ps routed (router's extraction); route run 10's sign-off run -9.7 ps, flat -9.7 ps | sign-off; "hsd_top route 12"; flat timing |
+| Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides); top +10.0 ps at FF at global route on the early slice views, -46.3 ps at FF routed before its ECO (route run 13); route run 11 -59.0 ps at FF routed on the old views, -112.5 ps read with the early views; route run 10's sign-off run -35.0 ps at FF and -163.1 ps in shift mode, flat -47.8 ps at FF | sign-off; "hsd_top route 12"; flat timing |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes, route run 3); top clk port registers within 31.2 ps of an 815.9 ps mean at SS after the tree (route run 12) | sign-off; "hsd_top route 12" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
 | SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells, route run 3); top 0.7% routed (234 of 35,144 cells, route run 11) | scripts/check_slvt.tcl; "hsd_top route 11" |
@@ -53,7 +53,7 @@ estimates.
 | Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (route run 12's floorplan) | scripts/check_channels.tcl |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 133 router violations left (route run 11) | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.63% VSS and 0.54% VDD at virus power on the gathering slice (0.78% and 0.68% at 1.25 times; ir check passes, route run 3); top VDD 57.77% worst on the band's top rail, which had no via to the grid, VSS 2.02% inside slice 2 (route run 10's sign-off run, previous outline; route runs 11 and 12 add the vias, not yet judged) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.64% VSS and 0.54% VDD at virus power on the gathering slice (0.80% and 0.68% at 1.25 times; ir check passes, route run 3 with the ECO from the guides); top VDD 57.77% worst on the band's top rail, which had no via to the grid, VSS 2.02% inside slice 2 (route run 10's sign-off run, previous outline; route runs 11 and 12 add the vias, not yet judged) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
@@ -71,12 +71,13 @@ The design is not signed off. The RTL is frozen at commit `2ccbf3d`
 (specification, section RTL freeze): from here on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Both levels are being rebuilt at the 53% outline. The slice's route run 3 is
-routed to GDS with its views at 169.344 x 146.880 um and 53.0% utilization,
-and its sign-off run fails only electrical (slew at 10 scan enable pins) and
-record. Its ECO stage was started again with slew repair on the routed wires
-(commit `f3218cc`), and that run had not ended when these records were
-written. The top's route run 12 has the new die (712.368 x 356.130 um), pins
+The slice is signed off at the 53% outline: route run 3 with the ECO that
+routes every net afresh from the guides, built at commit `35d3f2e`, ends in
+SIGNOFF PASS hsd_slice with 29 checks passed (runs/slice_route.rst). The
+top's route run 13, on that slice's views, left 1,679 router markers in the
+band and -18.8 ps setup and -46.3 ps hold at FF before its ECO, whose router
+brought the markers down to 3; its ECO, GDS and whole sign-off run had not
+ended when these records were written (runs/top_route.rst). The top's route run 12 has the new die (712.368 x 356.130 um), pins
 clear of the strap pairs, slices that share their column's climb with the
 spine registers, and slice views with the slice's own OCV in a late and an
 early copy. It reached global routing with no overflow, setup +15.2 ps and
@@ -93,8 +94,12 @@ Open items (each in `signoff/pending` where a check fails):
   11 and 12 carry the fixes (the pins off the straps, the shared climb, the
   views' OCV, the rail vias, tie cells, repair margins, the far clock sinks),
   and no whole run has judged them yet.
-- The slice's electrical and record items, until the ECO's rerun has had a
-  whole sign-off run with `--record`.
+- `make signoff` has rebuilt the slice from an empty build folder to SIGNOFF
+  PASS and the top through detailed routing, keeping the stages whose inputs
+  had not changed (runs/slice_route.rst). Its verdict step reported the
+  slice's passing run as failed, since it matched the command's last line
+  exactly; the corrected step's rerun had not ended when these records were
+  written.
 - Flat timing across the hierarchy was last run on route run 10's sign-off
   data (hold -47.8 ps at FF). With the old views the top read hold from the
   slices up to 350 ps better than the slices' own timing; the new early views
@@ -110,7 +115,7 @@ Open items (each in `signoff/pending` where a check fails):
 - `make signoff` keeps each step's result when its inputs are unchanged and
   prints which steps it keeps and which it reruns, but it has not been run end
   to end from a clean checkout, and no run has shown the resume on a cut-short
-  run yet.
+  run yet, beyond the slice's stages kept after its route stage.
 - `make handoff` builds every view into `build/handoff` with a manifest; it
   was tried on route run 11's databases, not yet on the new outline. The
   top's own Liberty is the plain model without OCV in its check arcs.
