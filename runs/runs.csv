@@ -53,3 +53,4 @@ hsd_top route 13,place,-220.2,-9161.2,,0,,4664.2
 hsd_top route 13,cts,18.1,0.0,7.4,,,
 hsd_top route 13,global_route,15.2,0.0,10.0,0,,
 hsd_top route 13,route,-18.8,-369.7,-46.3,,1679,
+hsd_top route 13,eco,-19.5,-435.4,4.9,,5,

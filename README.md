@@ -76,7 +76,7 @@ routes every net afresh from the guides, built at commit `35d3f2e`, ends in
 SIGNOFF PASS hsd_slice with 29 checks passed (runs/slice_route.rst). The
 top's route run 13, on that slice's views, left 1,679 router markers in the
 band and -18.8 ps setup and -46.3 ps hold at FF before its ECO, whose router
-brought the markers down to 3; its ECO, GDS and whole sign-off run had not
+left 5 markers, setup -19.5 ps and hold +4.9 ps at FF; its whole sign-off run had not
 ended when these records were written (runs/top_route.rst). The top's route run 12 has the new die (712.368 x 356.130 um), pins
 clear of the strap pairs, slices that share their column's climb with the
 spine registers, and slice views with the slice's own OCV in a late and an
