@@ -75,9 +75,10 @@ The slice is signed off at the 53% outline: route run 3 with the ECO that
 routes every net afresh from the guides, built at commit `35d3f2e`, ends in
 SIGNOFF PASS hsd_slice with 29 checks passed (runs/slice_route.rst). The
 top's route run 13, on that slice's views, left 1,679 router markers in the
-band and -18.8 ps setup and -46.3 ps hold at FF before its ECO, whose router
-left 5 markers, setup -19.5 ps and hold +4.9 ps at FF; its whole sign-off run had not
-ended when these records were written (runs/top_route.rst). The top's route run 12 has the new die (712.368 x 356.130 um), pins
+band and -18.8 ps setup and -46.3 ps hold at FF before its ECO. After the
+ECO it has 5 markers, setup -19.5 ps at SS and hold +4.9 ps at FF, and its
+whole sign-off run had not ended when these records were written
+(runs/top_route.rst). The top's route run 12 has the new die (712.368 x 356.130 um), pins
 clear of the strap pairs, slices that share their column's climb with the
 spine registers, and slice views with the slice's own OCV in a late and an
 early copy. It reached global routing with no overflow, setup +15.2 ps and
