@@ -449,5 +449,6 @@ record          22 of 22 against the row written by the run before
 ``make signoff`` reported that run as failed, because its verdict step
 compared the last line with ``SIGNOFF PASS`` alone, while the command ends
 that line with the level and its counts. The step now passes a last line that
-begins ``SIGNOFF PASS hsd_<level>:``, and its rerun through make had not ended
-when this record was written.
+begins ``SIGNOFF PASS hsd_<level>:``, and its rerun through make (commit
+``3e21116``, ``-j 6``) printed ``signoff: slice_signoff passed``, with the
+slice's utilization, SLVT and scan shift steps passing beside it.

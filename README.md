@@ -99,8 +99,7 @@ Open items (each in `signoff/pending` where a check fails):
   PASS and the top through detailed routing, keeping the stages whose inputs
   had not changed (runs/slice_route.rst). Its verdict step reported the
   slice's passing run as failed, since it matched the command's last line
-  exactly; the corrected step's rerun had not ended when these records were
-  written.
+  exactly; the corrected step's rerun passes it.
 - Flat timing across the hierarchy was last run on route run 10's sign-off
   data (hold -47.8 ps at FF). With the old views the top read hold from the
   slices up to 350 ps better than the slices' own timing; the new early views
