@@ -62,6 +62,8 @@ set slice_m7_spacing 0.072
 set m8_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
 set m9_strap {-width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0}
 set v6_cut_pitch 0.078
+# The band's own M6 pair ends this far below the band's top row edge
+set band_pair_clearance 0.5
 set v8_cut_pitch 0.114
 
 # Keep every second pair of M7 straps inside a corridor, so that the

@@ -14,7 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Lift the routing blockages while the grid is built, because pdngen cuts
 # its straps and vias at every blockage. The M7 straps then cover the south
 # row, and inside each corridor only every few strap pairs are kept: a
-# blockage covers the corridor but for a window around each kept pair.
+# blockage covers the corridor, from its foot at the band's top to its head,
+# but for a window around each kept pair. The band under a corridor keeps the
+# full M7 grid: route run 14's blockage reached down to the die's edge, and since
+# the windows follow the slice's pairs, not the top's, they kept no VDD strap
+# there (VDD 3.73% at the corridor feet).
 set m7 [[ord::get_db_tech] findLayer M7]
 set blockages {}
 foreach obstruction [$block getObstructions] {
@@ -55,7 +59,8 @@ foreach inst [$block getInsts] {
         foreach {x1 x2} $edges {
             if {$x2 - $x1 < 0.01} continue
             lappend keepouts [odb::dbObstruction_create $block $m7 \
-                [ord::microns_to_dbu $x1] 0 [ord::microns_to_dbu $x2] [ord::microns_to_dbu $top]]
+                [ord::microns_to_dbu $x1] [ord::microns_to_dbu $bottom] [ord::microns_to_dbu $x2] \
+                [ord::microns_to_dbu $top]]
         }
     }
 }
@@ -67,6 +72,23 @@ add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 {*}$m5_strap
 add_pdn_stripe -grid top -layer M6 {*}$m6_strap
+
+# One more M6 pair in the band's top rows. The last pair of the regular pitch lies 4.6 um
+# below the band's top, the next falls in the slices' keep-out, and the top rows, where the
+# column corridors' foot buffers and the band's clock leaves stand, drew their current up
+# the 0.12 um M5 straps from it (route run 14: the band's top rows led the VDD map).
+set band_top 1e9
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $slice_master} continue
+    set band_top [expr {min($band_top, [ord::dbu_to_microns [[$inst getBBox] yMin]] - $slice_keepout)}]
+}
+set m6_pair_height [expr {2 * [dict get $m6_strap -width] + [dict get $m6_strap -spacing]}]
+set band_pair_offset [expr {$band_top - $band_pair_clearance - $m6_pair_height \
+    - [ord::dbu_to_microns [[$block getCoreArea] yMin]]}]
+add_pdn_stripe -grid top -layer M6 -width [dict get $m6_strap -width] -spacing [dict get $m6_strap -spacing] \
+    -pitch [dict get $m6_strap -pitch] -offset $band_pair_offset -number_of_straps 1
+puts [format "pdn: band top at %.3f um, its own M6 pair from %.3f um" $band_top \
+    [expr {$band_pair_offset + [ord::dbu_to_microns [[$block getCoreArea] yMin]]}]]
 add_pdn_stripe -grid top -layer M7 {*}$m7_strap
 add_pdn_stripe -grid top -layer M8 {*}$m8_strap
 add_pdn_stripe -grid top -layer M9 {*}$m9_strap
