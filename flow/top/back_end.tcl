@@ -39,6 +39,10 @@ set control_pad_limit 30
 # Slew and capacitance keep a quarter of their limits in hand, since the routed corridor
 # buses broke the slew limit by up to 25% where repair had met it.
 set setup_margin 15
+# Detailed routing took 33 to 34 ps of setup at SS from global route in route runs 13 and 14
+# (+15.2 to -18.8 ps, +14.9 to -17.1 ps), on paths through the band, and the routed ECO cannot
+# repair setup (RSZ-0074), so global route repairs setup with that much more margin.
+set route_setup_margin 45
 set hold_margin 10
 set electrical_margin 25
 set hold_buffer BUFx2_ASAP7_75t_R

@@ -28,6 +28,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_global_router $routing_adjustment $clock_layers
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# Route and repair, slew and capacitance with a margin, setup with the margin that
+# detailed routing takes
+set setup_margin $route_setup_margin
 # Route and repair, slew and capacitance with a margin
 set repair_options [list -slew_margin $electrical_margin -cap_margin $electrical_margin]
 lassign [route_and_repair $report_dir $repair_options] summary overflow antenna_nets
