@@ -43,9 +43,28 @@ set reconnected [reconnect_loads $block $eco_reconnect eco]
 # Buffer the listed hold endpoints
 insert_hold_buffers $eco_hold_buffers
 
+# Repair slew and capacitance on the routed parasitics
+# Route run 14's routed top broke the 0.32 ns slew limit at 9 pins at SS (corridor wires and a
+# column bus), which global route had met with a quarter of the limit in hand.
+if {"electrical" in $eco_repairs} {
+  if {[catch {repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin} message]} {
+    puts "eco: slew and capacitance repair stopped: $message"
+  } else {
+    puts "eco: repaired slew and capacitance"
+  }
+}
+
 # Repair setup, then hold with setup kept
+# Buffering builds its trees from the global routes, and on route run 14's database that stopped
+# in the first move with RSZ-0074 (a two-pin net whose guides reach one pin). Sizing, Vt and pin
+# swaps need no tree: on the same database they took setup from -17.1 to +16.1 ps at SS with 13
+# cells, so repair falls back to them.
 if {"setup" in $eco_repairs} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100} message]} {
+    puts "eco: setup repair with buffering stopped ($message); repairing by sizing and swaps"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal
+  }
   puts "eco: repaired setup"
 }
 if {"hold" in $eco_repairs} {

@@ -8,8 +8,10 @@
 # u_core_regs write_word[0]_reg to seg_base[109]_reg), which its hold-only ECO left at
 # -19.5 ps. Setup repair on route run 14's database stopped in its first move with RSZ-0074
 # (no global-route tree for net _00556_ from bist_active_reg/QN, which reaches 1 of its 2
-# pins), so hold alone is repaired, with setup kept.
-set eco_repairs {hold}
+# pins); setup repair now falls back to sizing and swaps when buffering stops so (flow/top/eco.tcl).
+set eco_repairs {electrical setup hold}
+# Slew and capacitance margin on the routed parasitics, in percent of the limits
+set eco_electrical_margin 10
 
 # Delay buffers on hold endpoints that repair leaves, as {load_pin buffer_cell} pairs
 set eco_hold_buffers {}
