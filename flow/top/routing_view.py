@@ -17,6 +17,11 @@ Left open there, the global router put the climb from an M7 corridor down to
 a spine register inside the strip and ran it along on M6 (route run 14), and
 the detailed router then shorted those nets to the slice's M5 pins and wires
 at its north edge. M1, the pins and every other layer are kept as written.
+An M5 obstruction in the strip that overlaps or touches a pin is that pin's
+own wire inside the slice. Kept as an obstruction, it left u_slice_0 and
+u_slice_4's cfg_valid without an access point once M6 was covered over the
+strip (DRT-0073), so it becomes part of the pin in this view; the metal is the
+pin's net in the slice's layout.
 The hand-off abstract itself is not touched.
 
 Usage: routing_view.py LEF CONFIG_TCL
@@ -52,6 +57,37 @@ def main():
     width, height = float(size[0].group(1)), float(size[0].group(2))
     strip = height - clearance
 
+    # M5 pin shapes, and the line of each pin's M5 port layer, where merged wires go
+    pin_rects = []
+    port_line = {}
+    pin = None
+    layer = None
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        m = re.match(r"PIN\s+(\S+)$", stripped)
+        if m:
+            pin = m.group(1)
+            continue
+        if pin is None:
+            continue
+        if stripped == f"END {pin}":
+            pin = None
+            continue
+        m = re.match(r"LAYER\s+(\S+)\s*;$", stripped)
+        if m:
+            layer = m.group(1)
+            if layer in PIN_LAYERS:
+                port_line.setdefault(pin, index)
+            continue
+        m = re.match(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$", stripped)
+        if m and layer in PIN_LAYERS:
+            pin_rects.append((pin, layer, *(float(v) for v in m.groups())))
+
+    def touching_pins(layer, x1, y1, x2, y2):
+        return sorted({name for name, pin_layer, a1, b1, a2, b2 in pin_rects
+                       if pin_layer == layer and x1 < a2 and a1 < x2 and y1 <= b2 and b1 <= y2})
+
+    merged = {}
     out = []
     in_obs = False
     layer = None
@@ -97,6 +133,10 @@ def main():
             if y1 < strip:
                 y1 = strip
                 clipped += 1
+            owners = touching_pins(layer, x1, y1, x2, y2)
+            if len(owners) == 1:
+                merged.setdefault(owners[0], []).append((layer, x1, y1, x2, y2))
+                continue
             out.append(f"     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;")
             kept += 1
             continue
@@ -106,10 +146,22 @@ def main():
         fail("obstructions never end")
     if not seen and dropped == 0:
         fail("no obstruction on M2 to M6: not a routed slice abstract")
+    # The pins come before the obstructions, so the merged wires go in by line number
+    inserts = {}
+    for name, rects in merged.items():
+        if name not in port_line:
+            fail(f"pin {name} has no M5 port to take its wire")
+        inserts[port_line[name]] = [f"        RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;" for _, x1, y1, x2, y2 in rects]
+    result = []
+    for index, line in enumerate(out):
+        result.append(line)
+        result.extend(inserts.get(index, []))
     with open(lef_path, "w") as handle:
-        handle.write("\n".join(out))
+        handle.write("\n".join(result))
+    wires = sum(len(rects) for rects in merged.values())
     print(f"routing_view: {lef_path}: M5 covered below y = {strip:g} um, M2-M4 and M6 whole, "
-          f"{dropped} obstructions inside it dropped, {clipped} clipped to the pin strip, {kept} kept")
+          f"{dropped} obstructions inside it dropped, {clipped} clipped to the pin strip, {kept} kept, "
+          f"{wires} touching a pin made part of it ({', '.join(sorted(merged)) or 'none'})")
 
 
 if __name__ == "__main__":
