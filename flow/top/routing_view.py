@@ -17,11 +17,12 @@ Left open there, the global router put the climb from an M7 corridor down to
 a spine register inside the strip and ran it along on M6 (route run 14), and
 the detailed router then shorted those nets to the slice's M5 pins and wires
 at its north edge. M1, the pins and every other layer are kept as written.
-An M5 obstruction in the strip that overlaps or touches a pin is that pin's
-own wire inside the slice. Kept as an obstruction, it left u_slice_0 and
+An M5 obstruction in the strip that overlaps or touches a pin, no wider than
+the pin, is that pin's own wire inside the slice. Kept as an obstruction, it left u_slice_0 and
 u_slice_4's cfg_valid without an access point once M6 was covered over the
 strip (DRT-0073), so it becomes part of the pin in this view; the metal is the
-pin's net in the slice's layout.
+pin's net in the slice's layout. A wider one stays an obstruction, since the
+floorplan aligns each pin with the top's M5 tracks (MPL-0005).
 The hand-off abstract itself is not touched.
 
 Usage: routing_view.py LEF CONFIG_TCL
@@ -87,6 +88,10 @@ def main():
         return sorted({name for name, pin_layer, a1, b1, a2, b2 in pin_rects
                        if pin_layer == layer and x1 < a2 and a1 < x2 and y1 <= b2 and b1 <= y2})
 
+    def pin_column(name, layer, x1, x2):
+        return any(pin_name == name and pin_layer == layer and a1 <= x1 and x2 <= a2
+                   for pin_name, pin_layer, a1, b1, a2, b2 in pin_rects)
+
     merged = {}
     out = []
     in_obs = False
@@ -134,7 +139,7 @@ def main():
                 y1 = strip
                 clipped += 1
             owners = touching_pins(layer, x1, y1, x2, y2)
-            if len(owners) == 1:
+            if len(owners) == 1 and pin_column(owners[0], layer, x1, x2):
                 merged.setdefault(owners[0], []).append((layer, x1, y1, x2, y2))
                 continue
             out.append(f"     RECT  {x1:g} {y1:g} {x2:g} {y2:g} ;")
