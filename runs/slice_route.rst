@@ -490,3 +490,21 @@ four-state step, which had passed:
    signoff: slice_scan reruns
    signoff: slice_scan passed
    signoff: four_state kept, inputs unchanged, last result pass
+
+Rebuild on the shared flow scripts
+----------------------------------
+
+The flow scripts that both levels run moved under flow/common (synthesis,
+global route, scan, the clock tree's tail, route, ECO, GDS). The slice was
+rebuilt from synthesis on them with ``make gds views`` at commit ``a41332a``
+on the build folder of route run 3, the route, ECO and GDS parts for the first
+time. Every step reran, since each stage's inputs now include its shared
+script, and route run 3 came out again: global route failures 0, ECO setup
++15.7 ps and hold +8.6 ps at FF, 0 router markers, and the six timing views
+byte for byte the same as the ones the top had copied from the run before.
+Stage times on 6 threads (14 for the ECO's router), with a top build beside
+it: synthesis 26 s, placement 102 s, clock tree 127 s, global route 141 s,
+detailed route 27 minutes, ECO 17 minutes, GDS 6 s. The whole run, ``make
+signoff-slice-run SLICE_SIGNOFF_FLAGS=--record SLICE_SIGNOFF_JOBS=6``, again
+ends in ``SIGNOFF PASS hsd_slice: 28 passed`` with the IR check at 0.72%
+(5.01 mV), as before.
