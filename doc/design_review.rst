@@ -336,4 +336,25 @@ come from ``python3 model/gather_model.py``.
      - The routing view covers M2 to M4 and M6 over the whole slice, strip
        included. Every slice pin is on M5, which keeps its strip open, so the
        pins are reached from the spine on M5 alone.
-     - The next top run from synthesis (the views' stamp changes)
+     - Route run 15, built from synthesis on the new view. Covering M6 over
+       the strip took the via access from the pins, and two pins whose own
+       wire inside the slice stood in the view as an obstruction under them
+       had no access point (DRT-0073); such wires are now part of their pins
+       in the view
+   * - 32
+     - The top's corridor blockage, which keeps the column corridors' M7
+       tracks free of straps but for every second pair, reached from the
+       corridor's head down to the die's edge, through the band. Its windows
+       follow the slice's strap pairs, not the band's, so under every corridor
+       the band kept no VDD M7 strap and only every second VSS one, and the
+       band's top rows, where the corridors' foot buffers and the band's clock
+       leaves stand, drew their current along M6 and the 0.12 um M5 straps.
+       Route run 14's IR check read 3.73% on VDD and 2.97% on VSS there,
+       against the top's 1.6%; the grid checks passed.
+     - High
+     - The blockage starts at the corridor's foot, so the band keeps the full
+       M7 grid, and the band's top rows get an M6 pair of their own below the
+       slices' keep-out. The grid rebuilt so on route run 14's routed
+       database, with the sign-off run's own instance powers, read 1.34% VDD
+       and 1.35% VSS in the band.
+     - Route run 15's IR check

@@ -217,8 +217,9 @@ M4      None                                       Bank supply bars, crossed by
                                                    M5 straps at 4.32 um
 M5      0.120 um straps, 5.4 um pitch              0.120 um straps, 5.4 um
                                                    pitch
-M6      0.288 um straps, 5.4 um pitch              0.288 um straps, 5.4 um
-                                                   pitch, the supply pins
+M6      0.288 um straps, 5.4 um pitch, and one     0.288 um straps, 5.4 um
+        more pair in the band's top rows, 0.5 um   pitch, the supply pins
+        below the slices' keep-out
 M7      0.544 um straps, 5.44 um pitch; over a     None
         slice VDD and VSS 0.072 um apart, one pair
         astride the slice's middle
@@ -237,7 +238,12 @@ same feed points, and one pair stands astride the slice's middle (84.672 um
 from its west edge). Over the north row and over the south row outside its
 corridors every pair is drawn. Inside each M7 corridor only every second
 pair is kept, one every 10.88 um and always the middle one, so that the slice
-below keeps a feed point there as well (section Slice abstract). The sign-off
+below keeps a feed point there as well (section Slice abstract). The band under
+a corridor keeps every pair: the corridor's blockage starts at its foot, the
+band's top edge. The band's top rows, where the corridors' foot buffers and
+the band's clock leaves stand, get an M6 pair of their own, since the regular
+pitch leaves its last pair 4.6 um below the band's top and the next in the
+slices' keep-out. The sign-off
 IR check draws a slice's current from the middle of each of its M6 supply
 pins, and without a V6 there the top's drop at a slice read 2.02%.
 
