@@ -357,4 +357,5 @@ come from ``python3 model/gather_model.py``.
        slices' keep-out. The grid rebuilt so on route run 14's routed
        database, with the sign-off run's own instance powers, read 1.34% VDD
        and 1.35% VSS in the band.
-     - Route run 15's IR check
+     - Route run 15's IR check: passes, 1.49% on both rails at two slices'
+       middle points, the band at 1.32% VDD and 1.45% VSS

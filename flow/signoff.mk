@@ -145,7 +145,7 @@ FLAT_TIMING = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(CHECKS)/flat_ti
 $(FLAT_RUNS): signoff-flat-%: signoff-slice-run signoff-top-run | $(CHECK_KIT_LIBS)
 	$(call record,flat_$(subst -,_,$*),$(call FLAT_TIMING,$(word 1,$(subst -, ,$*)),$(if $(filter ss,$(word 2,$(subst -, ,$*))),SS,FF),\
 	  FLAT_TOP_OUT=$(SIGNOFF_TOP_OUT) FLAT_BLOCK_OUT=$(SIGNOFF_SLICE_OUT)),\
-	  scripts/flat_timing.tcl $(CHECK_STATUS)/slice_signoff.hash $(CHECK_STATUS)/top_signoff.hash))
+	  scripts/flat_timing.tcl $(CHECK_STATUS)/slice_signoff.hash $(CHECK_STATUS)/top_signoff.hash)
 
 # Each of these scripts on the inputs that it must fail
 BAD_INPUTS := scan_broken_chain scan_stuck_enable four_state_x flat_timing_tight flat_timing_open handoff_unlisted

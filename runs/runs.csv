@@ -60,3 +60,8 @@ hsd_top route 14,cts,18.1,0.0,7.4,,,
 hsd_top route 14,global_route,14.9,0.0,10.0,0,,
 hsd_top route 14,route,-17.1,-191.1,-6.8,,2,5735.3
 hsd_top route 14,eco,-18.1,-201.5,6.2,,241,
+hsd_top route 15,place,-183.5,-4373.5,,0,,4684.8
+hsd_top route 15,cts,16.9,0.0,6.7,,,
+hsd_top route 15,global_route,39.7,0.0,10.0,0,,
+hsd_top route 15,route,2.0,0.0,-35.8,,0,5773.0
+hsd_top route 15,eco,18.5,0.0,5.4,,0,

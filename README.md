@@ -14,14 +14,15 @@ under a top level (`hsd_top`), 64 SRAM macros in all.
 The picture shows one slice after routing at the 53% outline (169.344 x
 146.880 um, route run 3): signal wires on M3 (green), M4 (yellow), M5 (red)
 and M6 (violet), with the four bank columns against the north (spine) edge.
-The routed top at the 53% outline is in runs/hsd_top_route.png (route run 14
+The routed top at the 53% outline is in runs/hsd_top_route.png (route run 15
 after its ECO: the slices as outlines, the M7 corridors over the south row,
 the band along the south edge and the spine between the rows), an earlier
 placement in runs/hsd_top_place_r10.png and the corridors in
 runs/hsd_top_corridors.png. The IR maps at 1.25 times the virus power, both
 rails each, are runs/hsd_slice_ir.png (0.68% VDD and 0.89% VSS against the
-slice's 1.0%) and runs/hsd_top_ir.png (route run 14: 4.67% VDD and 3.71% VSS
-against the top's 2.0%, at the corridor feet in the band). Timing of every
+slice's 1.0%) and runs/hsd_top_ir.png (route run 15: 1.86% on both rails
+against the top's 2.0%, at the middle points of two slices; route run 14's
+map, before the band's grid fix, read 4.67% VDD at the corridor feet). Timing of every
 mode and corner from the slice's sign-off run is in runs/hsd_slice_timing.txt.
 
 ## Targets and results
@@ -31,13 +32,12 @@ slice's figures come from route run 3 and its ECO from the guides, rebuilt on
 an empty build folder of a new machine to the same figures, whose sign-off run
 with the feed points of the top's new grid (`make signoff-slice-run`, commit
 `2231803`) ends in SIGNOFF PASS with 28 checks passed (runs/slice_route.rst).
-The top's figures come from route run 14 of the same build, at commits
-`5b12c83` to `820ca05` (runs/top_route.rst, "hsd_top route 14" in
-runs/runs.csv): its routing, ECO, power and IR (`signoff run
-signoff/hsd_top.toml --only power,ir`) and its whole sign-off run
-(runs/top_signoff.txt), which ends in SIGNOFF FAIL with routing, IR, setup
-and slew open and every other failing check only asking for its pending row
-to be removed, which is done. Bench, coverage and mutant figures of the top come
+The top's figures come from route run 15, built at commits `9597a0c` to
+`5c7a397` on that slice (runs/top_route.rst, "hsd_top route 15" in
+runs/runs.csv), and its whole sign-off run (`make signoff-top-run`,
+runs/top_signoff.txt), which ends in SIGNOFF FAIL with the clk port-register
+skew at SS and slew at 22 pins open, and routing, IR and slack failing only
+to ask for their pending rows to be removed, which is done. Bench, coverage and mutant figures of the top come
 from CI, which passed on a clean clone of commit `f07ff52` (9 steps, 826 s).
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
@@ -45,23 +45,23 @@ estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides, every mode and corner); top -18.1 ps at SS in func and bist in route run 14's sign-off run after its hold ECO (37 endpoints, `bist_active_reg` to `u_core_regs`), +14.9 ps at global route; route run 10's sign-off run -9.7 ps, flat -9.7 ps | sign-off; "hsd_top route 12"; flat timing |
-| Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides); top: every hold item passes at SS, TT and FF in all modes in route run 14's sign-off run after its ECO (+6.2 ps at FF with the flow's extraction, -6.8 ps before the ECO); route run 10's sign-off run -35.0 ps at FF and -163.1 ps in shift mode, flat -47.8 ps at FF | sign-off; "hsd_top route 12"; flat timing |
-| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes, route run 3); top clk port registers within 31.2 ps of an 815.9 ps mean at SS after the tree (route run 12) | sign-off; "hsd_top route 12" |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides, every mode and corner); top +2.1 ps at SS in func and bist in route run 15's sign-off run after its ECO (`s_axis_plane_tdata[132]` to `u_plane_in`), flat +11.6 ps, +39.7 ps at global route; route run 14 -18.1 ps | sign-off; "hsd_top route 15"; flat timing |
+| Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides); top: every hold item passes at SS, TT and FF in all modes in route run 15's sign-off run after its ECO (+5.4 ps at FF, flat +5.4 ps, -35.8 ps before the ECO) | sign-off; "hsd_top route 15"; flat timing |
+| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes, route run 3); top: clk port registers 54.5 ps at SS in func and bist against 50 ps (18 of 593 over, route run 15; passes at TT and FF, tck and axil_clk pass) | sign-off; "hsd_top route 15" |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
-| SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells, route run 3); top 0.4% routed (136 of 36,403 cells, route run 14) | scripts/check_slvt.tcl; "hsd_top route 11" |
+| SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells, route run 3); top 0.5% routed (182 of 37,119 cells, route run 15) | scripts/check_slvt.tcl |
 | Partition utilization | 53% | 53.0% routed (route run 3) | sign-off; scripts/check_utilization.tcl |
 | Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (route run 14's final database) | scripts/check_channels.tcl |
-| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 2 router markers after routing and 241 after the hold ECO (route run 14) | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3 with the top's new feed points); top 3.73% VDD and 2.97% VSS at the band's corridor feet (route run 14, power and IR checks alone) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (route run 15's final database) | scripts/check_channels.tcl |
+| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 0 router markers after routing and after the ECO, and the routing check passes (route run 15) | runs/slice_route.rst; runs/top_route.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% on both rails at virus power (1.86% at 1.25 times; ir check passes, route run 15; 3.73% VDD in route run 14) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 70.0% of bank-cycles by chip enable (44.5% before); the cap within the frozen RTL is 79.0%, 75.4% with one slice loading; every bank clock runs | test=virus; specification, Power virus |
-| Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 435.8 mW with each slice at 50.12 mW (route run 14) | sign-off |
-| Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 14's final netlist) | sign-off (gatesim) |
-| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on route run 14's final netlist | scripts/scan_shift.py |
+| Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 436.2 mW with each slice at 50.12 mW (route run 15) | sign-off |
+| Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 15's final netlist) | sign-off (gatesim) |
+| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on route run 15's final netlist | scripts/scan_shift.py |
 | Size | about 206,000 cells, 64 SRAM macros | slice 48,745 placed cells routed (route run 3), so about 390,000 in the slices, and 35,792 at the top after its tree (route run 12); the size check passes at both levels | sign-off; "hsd_top route 12" |
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
@@ -75,35 +75,25 @@ reason from a report, a review or a failing test.
 The slice is signed off at the 53% outline: route run 3 with the ECO that
 routes every net afresh from the guides ends in SIGNOFF PASS hsd_slice with 28
 checks passed, on the feed points of the top's new grid (runs/slice_route.rst).
-The top is not signed off. Route run 14 after its hold ECO ends in SIGNOFF
-FAIL with four checks open: 2 M5 shorts at a slice's pin strip, setup -18.1
-ps at SS, slew over 0.32 ns at 9 pins, and IR drop of 3.73% (VDD) and 2.97%
-(VSS) against 1.6% (runs/top_route.rst, route run 14).
+The top is not signed off. Route run 15 after its ECO ends in SIGNOFF FAIL
+with two checks open: the clk port-register skew at SS (54.5 ps against 50
+ps) and slew over 0.32 ns at 22 pins. Routing, IR drop (1.49% against 1.6%)
+and every setup and hold item now pass; their pending rows are removed
+(runs/top_route.rst, route run 15).
 
 Open items (each in `signoff/pending` where a check fails):
 
-- Top IR drop. The slices' middle points (2.02% in route run 10) are cleared
-  by an M7 pair over each slice's middle. The hot spots now stand at the foot
-  of each column corridor in the band, where placement lines the repair
-  buffers of the nets that climb to the spine up on one row. The placement
-  stage now spreads them over the band's upper 16.2 um (a static estimate of
-  the placed top: 1.31% against 1.49% VDD), which the next top build judges;
-  denser M5 and M6 straps there are the next fix. The hot-spot work is
-  part of the grid stage, not yet a stage of its own, so there is no sign-off
-  map of the top before it; the slice has had no hot-spot fix, since its drop
-  stays within its share.
-- Top routing. The 2 markers after routing are spine nets shorted to a
-  slice's M5 pins in its pin strip; the routing view now covers the strip on
-  every layer but M5, from the next top build. The hold ECO's 241 markers
-  follow its congested incremental route, and the sign-off routing check
-  finds none of them.
-- Top setup -18.1 ps at SS from `bist_active_reg` to `u_core_regs`; the
-  ECO's setup repair stops with RSZ-0074 on that net.
-- Top slew: 9 pins over 0.32 ns at SS (734 in route run 10), at a band
-  gate and two corridor repair buffers. Route run 14's whole run passes hold
-  in every mode and corner, clocks, DRC, LVS, power, gate-level simulation
-  and memory BIST. Flat timing on its data reads the top's own figures
-  (setup -18.1 ps at SS, hold +6.2 ps at FF).
+- Top clocks: 18 of 593 clk port registers at the plane input arrive up to
+  54.5 ps before the mean at SS in func and bist (50 ps allowed). The routed
+  tree's register spread doubled against the tree stage (49.2 to 103.7 ps).
+- Top slew: 22 pins over 0.32 ns at SS (9 in route run 14), at the same
+  column-bus gate and corridor repair buffers; the ECO's slew repair works on
+  the flow's extraction, which reads them below sign-off's.
+- Top IR: passes, but the hot-spot work is part of the grid stage, not a
+  stage of its own, so the map before it is route run 14's sign-off map
+  (4.67% VDD at 1.25 times, the band under the corridors without VDD M7
+  straps), not a run of the same build; the slice has had no hot-spot fix,
+  since its drop stays within its share.
 - The power virus reaches 70.0% of bank-cycles by chip enable. No workload
   can pass 79.0% within the frozen RTL (specification, section Power virus),
   and the banks' Liberty charges every clock edge, so bank power counts every
@@ -113,15 +103,18 @@ Open items (each in `signoff/pending` where a check fails):
   short by an interrupt reran on the next call while the finished steps were
   kept (runs/slice_route.rst), but the whole target has not yet run end to end
   from a clean checkout.
-- The flow scripts that both levels run are shared under `flow/common`. The
-  slice rebuilt through global route from them gives byte-identical
-  databases; their route, ECO and GDS parts are first run by the next build.
+- The flow scripts that both levels run are shared under `flow/common`; the
+  slice rebuilt from synthesis on them reproduces route run 3 and its SIGNOFF
+  PASS, and route run 15 of the top ran on them.
+- The flat-timing steps of `make signoff` stopped with a shell syntax error
+  (one parenthesis too many in flow/signoff.mk), now fixed; route run 15's
+  flat timing was run by hand with the same command.
 - `make SLICE_VIEWS=provisional global-route-top` stops at the floorplan
   (a scan corridor overlaps its column corridor on the provisional outline),
   so the top can be built only on the slice's own views.
-- `make handoff` builds every view into `build/handoff` with a manifest; it
-  was tried on route run 11's databases, not yet on the new outline, and no
-  release 1.0 has been made. The
+- `make handoff` builds every view into `build/handoff` with a manifest; the
+  slice's views were built from the rebuilt slice, the top's not yet on the
+  new outline, and no release 1.0 has been made. The
   top's own Liberty is the plain model without OCV in its check arcs.
 - The slice is about twice the plan's 24,000 cells, and the chip about
   425,000 cells against about 206,000 (specification, section Size).
