@@ -112,9 +112,10 @@ Open items (each in `signoff/pending` where a check fails):
 - `make SLICE_VIEWS=provisional global-route-top` stops at the floorplan
   (a scan corridor overlaps its column corridor on the provisional outline),
   so the top can be built only on the slice's own views.
-- `make handoff` builds every view into `build/handoff` with a manifest; the
-  slice's views were built from the rebuilt slice, the top's not yet on the
-  new outline, and no release 1.0 has been made. The
+- `make handoff` builds every view into `build/handoff` with a manifest; it
+  built all 27 views of both levels from the rebuilt slice and route run 15's
+  databases and read them back, but not from a release run, and no release
+  1.0 has been made. The
   top's own Liberty is the plain model without OCV in its check arcs.
 - The slice is about twice the plan's 24,000 cells, and the chip about
   425,000 cells against about 206,000 (specification, section Size).
