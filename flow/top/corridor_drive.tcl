@@ -51,10 +51,17 @@ proc buffer_tree_nets {block ports} {
   return $nets
 }
 
-# Worst slew on a net's pins, in ps
+# Worst slew on a net's cell pins, in ps
+# A slice's pins are left out: the slice's Liberty view sets no slew limit on them, so sign-off
+# judges none there. Counted, the scan inputs' climbs read 0.8 to 1.9 ns at the slices' pins
+# (the wire's own resistance, which no driver size changes), and the release run's ECO took
+# their input buffers along the south edge to BUFx24 and strengthened 113 drivers in all (62 in
+# route run 15's second ECO); the router could not wire the larger cells there (992 markers
+# after 23 passes, most of them at x = 500 to 650 um in the band).
 proc net_worst_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     if {$pin eq ""} continue
     set slew [get_property $pin slew_max]
