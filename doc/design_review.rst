@@ -398,3 +398,41 @@ come from ``python3 model/gather_model.py``.
        after the first ECO, 1 after the second, on the net that the head
        buffer now serves (runs/top_route.rst); the head buffer awaits a
        whole run
+   * - 35
+     - The top does not rebuild byte for byte. OpenROAD's
+       ``optimize_mirroring``, which the scan and tree stages call after
+       legalizing, sorts the nets by half-perimeter with an unstable sort
+       after reading them out of a hash map keyed by each net's address, so
+       nets of equal length are tried in memory order. On one placed
+       database and one thread the scan stage mirrored 15,111 to 15,116 cells
+       in 13 runs; without address randomization it gave 15,116 six times,
+       but the tree stage still differed between two runs. The release run's
+       tree and routes therefore differ from route run 15's on an identical
+       placement.
+     - Medium
+     - None in release 1.0, which keeps the call. Without it the scan stage
+       (three runs) and the tree stage (three runs) each gave identical
+       databases, and global route repeated exactly in four runs; the call
+       is to leave the top's stages once a whole run of the top has had that
+       (runs/release.rst, Repeatability of the top).
+     - Trials on the release's placed and scan databases (runs/release.rst)
+   * - 36
+     - The scan inputs climb from the south edge to the slices of the north
+       row through the corridors on about 11 kOhm of wire: at
+       ``u_slice_4/scan_in[7]`` the slew is 1.9 ns at SS (112 fF), and 0.8
+       ns at ``scan_in[4]``. The slice is timed with ideal input transitions
+       and its Liberty view sets no slew limit on its pins, so neither
+       level's sign-off judges it, and a driver of any size leaves it, since
+       the wire's resistance sets it. The release run's first ECO, which
+       counted those pins, took the input buffers to BUFx24 and could not
+       be routed (992 markers).
+     - Medium
+     - The ECO judges corridor nets on their cell pins only (commit
+       ``d06f2ba``). The slew itself is open: it needs a repeater in the
+       spine for the north row's scan inputs, and an input transition in
+       the slice's SDC with a limit in its view so that the top's check
+       sees the pin. Shift timing keeps at least 4.7 ns of setup at SS on these
+       inputs (route run 15), but the first cell inside the slice sees a
+       slew beyond the kit's 0.32 ns limit.
+     - Found by a probe of the routed databases (runs/release.rst, First
+       ECO of the release); no run covers the fix

@@ -1,0 +1,146 @@
+Release run
+===========
+
+The release run is ``make signoff`` on a clean clone of the repository with an
+empty build folder of its own, run as ``make -j2 signoff TOP_SIGNOFF_JOBS=10
+TOP_SIGNOFF_FLAGS=--record SLICE_SIGNOFF_JOBS=6 SLICE_SIGNOFF_FLAGS=--record``.
+It takes longer than one session, so it was resumed from the same build
+folder after each cut; each stage printed whether it was kept or reran, and
+a stage was kept only when the content of its inputs equalled that of the
+commit it was resumed on.
+
+Course of the run
+-----------------
+
+============ ============= ===================================================
+Resumed on   Cut or ended   What ran
+============ ============= ===================================================
+``e8e1a09``  by hand        the slice from synthesis to its views (every stage
+                            reran: empty folder)
+``56486be``  by hand        slice kept; slice sign-off SIGNOFF PASS hsd_slice;
+                            the top from synthesis to detailed routing at 4
+                            threads
+``2fa57b5``  session end    slice and slice sign-off kept; the top from
+                            synthesis on one thread (its scripts changed) to
+                            its tree stage, cut while the tree was built
+``c03552e``  by hand        tree stage again ("inputs unchanged but its last
+                            run did not finish"), global route, route, ECO
+                            (992 router markers, see below), GDS; the top's
+                            sign-off was stopped since it ran on that layout
+``d06f2ba``  running        every stage kept up to the top's route; the ECO
+                            reruns with the fix below
+============ ============= ===================================================
+
+The slice's stages rebuilt to the working build's databases and views byte
+for byte (``synth.v`` to ``final.odb`` and the views), and its sign-off run
+ended in SIGNOFF PASS hsd_slice with 27 checks passed; the lock check reads
+N/A in a clone outside the project folder, since the locked limits it
+compares against are not there (CI runs it on every change).
+
+Stage times of the top, one thread but for the detailed router (14 threads),
+from ``build/hsd_top/logs/runtimes.txt``:
+
+============================== ==========
+Stage                          Wall time
+============================== ==========
+synthesis                      10 s
+floorplan                      5 s
+grid                           184 s
+hot-spot fixes                 210 s
+placement                      200 s
+scan                           15 s
+clock tree                     428 s
+global route                   503 s
+detailed route                 4,369 s
+ECO (first, 992 markers)       4,839 s
+GDS (of that layout)           21 s
+============================== ==========
+
+The slice's stages (6 threads): synthesis 25 s, floorplan 4 s, grid 27 s,
+global placement 93 s, placement 109 s, scan 25 s, tree 146 s, global route
+163 s, route 2,442 s, ECO 1,441 s, GDS 9 s, views 229 s.
+
+Route of the release's top
+--------------------------
+
+The tree stage built 36,056 cells (without slices and taps), and global
+route had no overflow, with setup +39.2 ps at SS and hold +10.0 ps at FF
+after repair (-70.9 and -9.9 ps before). Detailed routing ended with 0
+markers and 0 antenna nets, 36,593 cells; on the router's own extraction
+setup +7.0 ps at SS, hold +8.2 ps at SS and -33.7 ps at FF, the clk register
+spread 123.1 ps at SS (route run 15: 103.7 ps) and the port registers 51.1 ps
+from the mean.
+
+First ECO of the release
+------------------------
+
+The ECO balanced the taps on the routed parasitics (30 clock buffers, the
+register spread 58.1 ps and the port registers 30.1 ps at SS), strengthened
+113 corridor drivers and repaired setup and hold; after its routing, setup
+read +16.0 ps at SS and hold +6.6 ps at FF. But its router stopped at its
+23rd pass with 992 markers (661 shorts, mostly on M6 and M2, most at x = 500
+to 650 um in the band), where route run 15's second ECO had routed clean.
+
+Cause: the corridor-drive step measured each corridor net's worst slew over
+all its pins, the slices' input pins included. The slice's Liberty view sets
+no slew limit on its pins, so sign-off judges none there; but the scan
+inputs' climbs to the slices read 0.8 to 1.9 ns at those pins (1.9 ns at
+``u_slice_4/scan_in[7]``: 112 fF behind 11.0 kOhm of wire, which no driver
+size changes). The step took their input buffers along the south edge from
+BUFx3 and BUFx5 to BUFx24 in three rounds, and the router could not wire the
+larger cells among the plane inputs there. The step that route run 15's
+second ECO ran judged the same nets below the limit; the committed step,
+with its head buffer and rounds, had not run in a whole ECO before.
+
+Fix (commit ``d06f2ba``): the step judges a net on its cell pins only. On
+the release's routed database it then finds 37 of 1,967 corridor nets over
+its threshold of 288 ps, and 36 on route run 15's, against 113 drivers
+changed before.
+
+The slew at the slices' scan inputs is real and is open: no check of either
+level sees it, since the slice is timed with ideal input transitions and its
+view carries no limit (doc/design_review.rst, row 36).
+
+Repeatability of the top
+------------------------
+
+The release's placement is byte for byte the one that the earlier try of
+this run made on 4 threads, but its scan stage, on one thread, mirrored
+15,112 cells where two trial runs on the same placed database had mirrored
+15,116. The cause lies in OpenROAD's ``optimize_mirroring``, which both the
+scan and the tree stage call after legalizing: it sorts the nets by their
+half-perimeter with an unstable sort, after reading them out of a hash map
+keyed by each net's address, so nets of equal length are tried in the
+order in which they lie in memory, and which cells it flips follows that
+order. Runs of the scan stage on the release's placed database, one thread
+each:
+
+========================================= ====== ==========================
+Scan stage on one placed database         Runs   Cells mirrored
+========================================= ====== ==========================
+as the flow runs it                       13     15,111 (2), 15,112 (1),
+                                                 15,113 (3), 15,116 (7)
+without address randomization             6      15,116 (6)
+                                                 (``setarch -R``)
+without ``optimize_mirroring``            3      none; three identical
+                                                 databases
+========================================= ====== ==========================
+
+Without address randomization the tree stage, run twice in a row on the
+release's scan database, still gave two databases (17,751 cells mirrored
+both times, half-perimeter 885,937.3 and 885,937.1 um), so that alone does
+not make the stages repeat. Without ``optimize_mirroring`` the tree stage,
+run three times on one scan database (two side by side, one after), gave
+three identical databases; its legalized half-perimeter is 891,036.6 um,
+against 885,937 um after mirroring (0.6% longer). Global routing, run three
+times more on the release's tree database (on one thread, with and without
+address randomization), gave the release's own global-route database byte
+for byte each time. The detailed router (14 threads) and the ECO were not
+run twice.
+
+The flow of this release keeps ``optimize_mirroring``, so a rebuild of the
+top from this commit builds its own tree and routes, and its figures differ
+from this run's by the spread above. Leaving the call out of the top's scan
+and tree stages is the remedy the trials support; it is not in this release,
+since no whole run of the top has had it.
+

@@ -96,19 +96,29 @@ Open items (each in `signoff/pending` where a check fails):
   ahead of the corridor it climbs. The ECO stage now adds a second buffer at
   the corridor's head for such a net; no whole run has had it yet.
 - The release run of `make signoff` from a clean checkout and an empty build
-  folder has started on commit `56486be`, and its top starts again from
-  synthesis on the one-thread flow: the slice's stages were rebuilt to the same
+  folder (runs/release.rst): the slice's stages rebuilt to the same
   databases and views byte for byte and its sign-off passed; the top was
-  being routed when these records were written, and a stage stopped by hand
-  was rerun on the next call ("inputs unchanged but its last run did not
-  finish") while the finished ones were kept. No release 1.0 has been made.
-- Repeatability of the top: at 4 threads its scan and tree stages mirrored
-  a few cells differently from run to run on the same database, so a rebuild
-  left route run 15's tree. On one thread both repeated exactly in two runs
-  each, and the top's stages now run on one thread but for the detailed
-  router (14 threads); global route, route and the ECO were not yet run
-  twice so. Route run 15's figures come from the 4-thread flow
-  (runs/top_route.rst).
+  built from synthesis on the one-thread flow and routed with 0 markers,
+  but its first ECO stopped at 992 router markers, because the
+  corridor-drive step counted the slices' pins, which carry no slew limit,
+  and took the scan inputs' buffers to BUFx24 along the south edge. With
+  that fixed (commit `d06f2ba`) the run resumed at the ECO, every earlier
+  stage kept. No release 1.0 has been made.
+- Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
+  scan and tree stages call, tries nets of equal length in the order in
+  which they lie in memory, so on one placed database and one thread the
+  scan stage mirrored 15,111 to 15,116 cells in 13 runs, and the top does
+  not rebuild byte for byte. Without the call the scan and tree stages
+  repeated exactly in three runs each, and global route repeated exactly in
+  four; this release keeps the call, since no whole run of the top has been
+  made without it (runs/release.rst, Repeatability of the top; design
+  review row 35).
+- Slew at the slices' scan inputs: the climbs from the south edge to the
+  north row's slices reach 1.9 ns at `u_slice_4/scan_in[7]` (11 kOhm of
+  wire), which neither level's sign-off judges, since the slice is timed
+  with ideal input transitions and its view sets no limit on its pins. It
+  needs a repeater in the spine and an input transition in the slice's SDC
+  (design review row 36).
 - Hot-spot work: the top's fixes (the band's own M6 pair) are now a stage of
   their own after the grid stage, and `make ir-before-top` maps the final
   layout less their shapes (route run 15 after its second ECO: 2.03% VSS at
