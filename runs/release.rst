@@ -27,8 +27,9 @@ Resumed on   Cut or ended   What ran
                             run did not finish"), global route, route, ECO
                             (992 router markers, see below), GDS; the top's
                             sign-off was stopped since it ran on that layout
-``d06f2ba``  running        every stage kept up to the top's route; the ECO
-                            reruns with the fix below
+``d06f2ba``  by hand        every stage kept up to the top's route; the ECO
+                            reran with the fix below and ended with 727
+                            router markers; the run was stopped before GDS
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -54,6 +55,7 @@ global route                   503 s
 detailed route                 4,369 s
 ECO (first, 992 markers)       4,839 s
 GDS (of that layout)           21 s
+ECO (second, 727 markers)      4,766 s
 ============================== ==========
 
 The slice's stages (6 threads): synthesis 25 s, floorplan 4 s, grid 27 s,
@@ -97,6 +99,29 @@ the release's routed database it then finds 37 of 1,967 corridor nets over
 its threshold of 288 ps, and 36 on route run 15's, against 113 drivers
 changed before.
 
+Second ECO of the release
+-------------------------
+
+With the fix the ECO strengthened 45 corridor drivers, one of them through a
+head buffer, balanced the taps with 30 clock buffers, inserted 249 hold
+buffers and routed 638 nets again (332 cells new or resized; route run 15's
+second ECO: 348 cells, 684 nets, 244 hold buffers). On the extracted result
+setup reads +18.1 ps at SS and hold +6.3 ps at FF. Its router again did not
+converge: 1,967 markers after the first pass, 708 after the second and 703
+from the third to the 23rd, where it stops, leaving 727 (430 shorts, 256 on
+M2, 153 on M4). Route run 15's second ECO went from 1,741 to 0 in seven
+passes. The markers lie along the band's rows (y below 50 um) at many
+places, beside scan flops, hold buffers and the column buffers: of the 727,
+48 touch a BUFx16f or BUFx24, 197 no cell. The cause is not found. One
+difference stands out: in both of the release's ECOs the router's first two
+starts stopped on pins without an access point (DRT-1231, the scan-enable
+pins ``u_spine_0/cfg_data_out[8]_reg/SE`` and
+``u_spine_1/perf_access_out[1]_reg/SE``), the stage took those nets' wires
+off and started the router a third time, while route run 15's ECO routed on
+its first start. Whether the stopped starts leave the router worse off, or
+the ECO's cells crowd those pins and the band, is the next thing to settle;
+the run was stopped there, and the release is not finished.
+
 The slew at the slices' scan inputs is real and is open: no check of either
 level sees it, since the slice is timed with ideal input transitions and its
 view carries no limit (doc/design_review.rst, row 36).
@@ -138,7 +163,7 @@ address randomization), gave the release's own global-route database byte
 for byte each time. The detailed router (14 threads) and the ECO were not
 run twice.
 
-The flow of this release keeps ``optimize_mirroring``, so a rebuild of the
+The flow keeps ``optimize_mirroring``, so a rebuild of the
 top from this commit builds its own tree and routes, and its figures differ
 from this run's by the spread above. Leaving the call out of the top's scan
 and tree stages is the remedy the trials support; it is not in this release,

@@ -67,3 +67,7 @@ hsd_top route 15,route,2.0,0.0,-35.8,,0,5773.0
 hsd_top route 15,eco,18.5,0.0,5.4,,0,
 hsd_top route 15 eco 2,eco,-3.6,-12.7,2.9,,0,
 hsd_top route 15 eco 2,vt_swap,19.0,0.0,2.9,,0,
+hsd_top release,global_route,39.2,0.0,10.0,0,,
+hsd_top release,route,7.0,0.0,-33.7,,0,
+hsd_top release eco 1,eco,16.0,0.0,6.6,,992,
+hsd_top release eco 2,eco,18.1,0.0,6.3,,727,

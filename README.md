@@ -96,21 +96,25 @@ Open items (each in `signoff/pending` where a check fails):
   ahead of the corridor it climbs. The ECO stage now adds a second buffer at
   the corridor's head for such a net; no whole run has had it yet.
 - The release run of `make signoff` from a clean checkout and an empty build
-  folder (runs/release.rst): the slice's stages rebuilt to the same
-  databases and views byte for byte and its sign-off passed; the top was
-  built from synthesis on the one-thread flow and routed with 0 markers,
-  but its first ECO stopped at 992 router markers, because the
-  corridor-drive step counted the slices' pins, which carry no slew limit,
-  and took the scan inputs' buffers to BUFx24 along the south edge. With
-  that fixed (commit `d06f2ba`) the run resumed at the ECO, every earlier
-  stage kept. No release 1.0 has been made.
+  folder is not finished, and no release 1.0 has been made
+  (runs/release.rst). The slice's stages rebuilt to the same databases and
+  views byte for byte and its sign-off passed. The top was built from
+  synthesis on the one-thread flow and routed with 0 markers, but its ECO
+  router did not converge: first 992 markers, because the corridor-drive
+  step counted the slices' pins, which carry no slew limit, and took the
+  scan inputs' buffers to BUFx24 along the south edge (fixed in commit
+  `d06f2ba`); then, with that fixed, 727 markers along the band's rows,
+  whose cause is not found (setup +18.1 ps at SS and hold +6.3 ps at FF on
+  that layout). In both, the router's first two starts stopped on two spine
+  flops' scan-enable pins without an access point, which route run 15's ECO
+  never met. The run stands at the top's ECO; every earlier stage is kept.
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
   scan and tree stages call, tries nets of equal length in the order in
   which they lie in memory, so on one placed database and one thread the
   scan stage mirrored 15,111 to 15,116 cells in 13 runs, and the top does
   not rebuild byte for byte. Without the call the scan and tree stages
   repeated exactly in three runs each, and global route repeated exactly in
-  four; this release keeps the call, since no whole run of the top has been
+  four; the flow keeps the call, since no whole run of the top has been
   made without it (runs/release.rst, Repeatability of the top; design
   review row 35).
 - Slew at the slices' scan inputs: the climbs from the south edge to the
