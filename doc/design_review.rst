@@ -410,7 +410,7 @@ come from ``python3 model/gather_model.py``.
        tree and routes therefore differ from route run 15's on an identical
        placement.
      - Medium
-     - None in release 1.0, which keeps the call. Without it the scan stage
+     - None yet: the flow keeps the call. Without it the scan stage
        (three runs) and the tree stage (three runs) each gave identical
        databases, and global route repeated exactly in four runs; the call
        is to leave the top's stages once a whole run of the top has had that
