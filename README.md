@@ -42,7 +42,7 @@ runs/runs.csv), and its whole sign-off run (the command of `make
 signoff-top-run`, runs/top_signoff.txt), which ends in SIGNOFF FAIL with slew
 at one pin open and the clocks check failing only to ask for its pending row
 to be removed, which is done. Bench, coverage and mutant figures of the top come
-from CI, which passed on a clean clone of commit `2fa57b5` (9 steps, 361 s).
+from CI, which passed on a clean clone of commit `556210e` (9 steps, 351 s).
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
 estimates.
