@@ -118,9 +118,13 @@ starts stopped on pins without an access point (DRT-1231, the scan-enable
 pins ``u_spine_0/cfg_data_out[8]_reg/SE`` and
 ``u_spine_1/perf_access_out[1]_reg/SE``), the stage took those nets' wires
 off and started the router a third time, while route run 15's ECO routed on
-its first start. Whether the stopped starts leave the router worse off, or
-the ECO's cells crowd those pins and the band, is the next thing to settle;
-the run was stopped there, and the release is not finished.
+its first start. A trial of the ECO on the same routed database with one free site on
+either side of each of its 332 new or resized cells stopped on the same pin
+at its first start, so the ECO's new cells are not what blocks that pin; the
+stop comes from the release's routed layout around it. Whether the stopped
+starts leave the router worse off, or the band is too full for this ECO, is
+the next thing to settle; the run was stopped there, and the release is not
+finished.
 
 The slew at the slices' scan inputs is real and is open: no check of either
 level sees it, since the slice is timed with ideal input transitions and its
