@@ -120,8 +120,9 @@ pins ``u_spine_0/cfg_data_out[8]_reg/SE`` and
 off and started the router a third time, while route run 15's ECO routed on
 its first start. A trial of the ECO on the same routed database with one free site on
 either side of each of its 332 new or resized cells stopped on the same pin
-at its first start, so the ECO's new cells are not what blocks that pin; the
-stop comes from the release's routed layout around it. Whether the stopped
+at its first start, so a new cell abutting it is not the cause; the stop
+more likely comes from the release's routed wires around it, which the ECO
+keeps. Whether the stopped
 starts leave the router worse off, or the band is too full for this ECO, is
 the next thing to settle; the run was stopped there, and the release is not
 finished.
