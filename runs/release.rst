@@ -120,7 +120,9 @@ pins ``u_spine_0/cfg_data_out[8]_reg/SE`` and
 off and started the router a third time, while route run 15's ECO routed on
 its first start. A trial of the ECO on the same routed database with one free site on
 either side of each of its 332 new or resized cells stopped on the same pin
-at its first start, so a new cell abutting it is not the cause; the stop
+at its first start, and its router went from 1,820 markers to 671 and
+stayed there (passes 2 to 4 when this was written), so neither the stop nor
+the stall comes from new cells abutting others; the stop
 more likely comes from the release's routed wires around it, which the ECO
 keeps. Whether the stopped
 starts leave the router worse off, or the band is too full for this ECO, is
