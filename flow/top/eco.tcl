@@ -128,24 +128,38 @@ dict for {name net} $nets {
 }
 puts "eco: [dict size $nets] nets to route again"
 
-# Route the changes on M2 to M7
-# The router can stop with pins that have no access point (DRT-1231) on nets that kept their
-# wires. Those nets lose their wires too, and the router runs again.
+# Route the whole top again from its guides, on M2 to M7
+# The incremental global route renews the guides of the changed nets; every other net keeps the
+# guides that the global route stage stored. Routing only the changes served route run 15 (1,741
+# markers to 0 in seven passes), but on the release run's layout the router stalled three times
+# in the band's lowest rows: at 727 markers (commit d06f2ba), 703, and 671 in a trial with a
+# free site beside each new cell, so neither the changes' wires nor abutting new cells were the
+# cause. The route stage, from the guides alone, took the same layout to 0 markers in 20 passes.
+# So every signal and clock net loses its wires, and the router runs from the guides as the
+# route stage runs it (70 minutes on 14 threads for the release's route stage).
+# The router can stop with pins that have no access point (DRT-1231); such a net loses its
+# wires and the router runs again, up to three starts.
 # With nothing changed, the routed wires stand as they are and the router does not run.
 # The incremental route of route run 14's 414 nets ended in congestion (GRT-0116), which the
 # detailed router then resolves, so it may end so.
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 clear_global_router $clock_layers
 set violations 0
+set unrouted 0
+if {[dict size $nets]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr unrouted }
+  }
+}
+puts "eco: $unrouted nets lose their wires and are routed from their guides"
 
-# Route on the route stage's thread count, since the router visits the whole die
-# The router's passes after the 24th only repeat on markers that none of them clears: in
-# route run 14 the route stage reached 6 markers at its 18th pass and kept them.
+# Route on the route stage's thread count and passes, since the router visits the whole die
 set_thread_count 14
-set last_iteration 23
 for {set attempt 1} {[dict size $nets]} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $last_iteration} message]
+  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
   set routing [utl::teeStringEnd]
   if {!$failed} break
   set pins [regexp -all -inline {Pin (\S+) does not have access point} "$routing\n$message"]
@@ -163,7 +177,7 @@ if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
 # Route the nets at the markers again
 # At the top the markers that stay are shorts of spine nets at a slice's pin strip, which
 # their guides cross, and in route run 13 two rounds took them from 3 to 5, so the top runs none.
-set violations [reroute_marked_nets $block $report_dir $violations 0 [list -droute_end_iter $last_iteration]]
+set violations [reroute_marked_nets $block $report_dir $violations 0]
 
 # Check antennas on the rerouted nets
 set antenna_nets [check_route_antennas eco $report_dir/eco_antennas.txt]
