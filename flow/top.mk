@@ -90,7 +90,8 @@ $(TOP)/global_route.hash: $(TOP)/cts.odb FORCE
 $(TOP)/route.hash: $(TOP)/global_route.odb FORCE
 	$(call input_hash,$(TOP)/global_route.odb flow/top/route.tcl flow/common/route.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/route.odb)
 $(TOP)/eco.hash: $(TOP)/route.odb FORCE
-	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_list.tcl flow/top/clock_tree.tcl flow/top/vt_swap.tcl \
+	$(call input_hash,$(TOP)/route.odb $(TOP)/route.spef flow/top/eco.tcl flow/top/eco_session.tcl flow/top/eco_second.tcl \
+	  flow/top/eco_vt.tcl flow/top/eco_list.tcl flow/top/clock_tree.tcl flow/top/vt_swap.tcl \
 	  flow/top/corridor_drive.tcl flow/top/reconnect.tcl flow/top/global_router.tcl \
 	  flow/common/route.tcl flow/common/eco.tcl $(TOP_SDC) $(TOP_FLOW) $(TOP_BACK_END) $(TOP_COPIES),,$(TOP)/final.odb)
 $(TOP)/gds.hash: $(TOP)/final.def FORCE
@@ -164,8 +165,11 @@ $(TOP)/route.odb: $(TOP)/route.hash | $(TOP_KIT_LIBS)
 $(TOP)/route.spef: $(TOP)/route.odb
 
 # Timing ECO on the routed database; it writes the hand-off layout, netlist and parasitics
+# Three sessions, since none may write its layout after extracting (flow/top/eco_session.tcl)
 $(TOP)/final.odb: $(TOP)/eco.hash | $(TOP_KIT_LIBS)
 	$(TOP_RUN) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_LOGS)/eco.log flow/top/eco.tcl > /dev/null
+	$(TOP_RUN) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_LOGS)/eco_second.log flow/top/eco_second.tcl > /dev/null
+	$(TOP_RUN) $(TOP_TIMED) $(TOP_OPENROAD) -log $(TOP_LOGS)/eco_vt.log flow/top/eco_vt.tcl > /dev/null
 	@cat $(TOP)/reports/eco_summary.txt
 
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb

@@ -1,37 +1,16 @@
-# Top timing ECO on the routed database
+# Top timing ECO on the routed database, first session: repair on the route stage's
+# parasitics, route the whole top again and extract
+# The second session (flow/top/eco_second.tcl) repairs what the new wires break, and the third
+# (flow/top/eco_vt.tcl) swaps threshold voltages; see flow/top/eco_session.tcl.
 
-source flow/common/kit.tcl
-source flow/top/config.tcl
-source flow/top/back_end.tcl
-source flow/top/corners.tcl
-source flow/top/global_router.tcl
-source flow/top/eco_list.tcl
-source flow/top/reconnect.tcl
-source flow/common/route.tcl
-source flow/common/eco.tcl
-source flow/top/clock_tree.tcl
-source flow/top/corridor_drive.tcl
-source flow/top/vt_swap.tcl
-set_thread_count $thread_count
-read_db $build_dir/route.odb
-read_corners $repair_vts
-set ::clock_tree_built 1
-read_sdc $sdc_file
-free_mode_selects $mode_selects $reset_ports
-foreach corner {ss ff} { read_spef -corner $corner $build_dir/route.spef }
-
-set block [ord::get_db_block]
-set report_dir $build_dir/reports
+set eco_db build/hsd_top/route.odb
+set eco_spef build/hsd_top/route.spef
+source flow/top/eco_session.tcl
 set summary [open $report_dir/eco_summary.txt w]
 puts $summary "# before"
 report_corners eco $summary
 report_tree eco $summary
 puts $summary "slew_violations [slew_violations]"
-
-# Wire models and cells for repair
-source $kit_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use [get_lib_cells $dont_use_cells]
 
 # Note every cell and where it stands
 set before [note_cells $block]
@@ -137,8 +116,6 @@ puts "eco: [dict size $nets] nets to route again"
 # cause. The route stage, from the guides alone, took the same layout to 0 markers in 20 passes.
 # So every signal and clock net loses its wires, and the router runs from the guides as the
 # route stage runs it (70 minutes on 14 threads for the release's route stage).
-# The router can stop with pins that have no access point (DRT-1231); such a net loses its
-# wires and the router runs again, up to three starts.
 # With nothing changed, the routed wires stand as they are and the router does not run.
 # The incremental route of route run 14's 414 nets ended in congestion (GRT-0116), which the
 # detailed router then resolves, so it may end so.
@@ -157,22 +134,7 @@ puts "eco: $unrouted nets lose their wires and are routed from their guides"
 
 # Route on the route stage's thread count and passes, since the router visits the whole die
 set_thread_count 14
-for {set attempt 1} {[dict size $nets]} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-  set routing [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} "$routing\n$message"]
-  if {![llength $pins] || $attempt == 3} { error "eco: detailed routing failed: $message" }
-  foreach {line pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: unrouted [$net getName], since $pin had no access point"
-  }
-}
-if {[dict size $nets]} { set violations [detailed_route_num_drvs] }
+if {[dict size $nets]} { set violations [route_eco $block $report_dir {}] }
 
 # Route the nets at the markers again
 # At the top the markers that stay are shorts of spine nets at a slice's pin strip, which
@@ -194,29 +156,9 @@ foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
 puts $summary "# after routing"
 report_corners eco $summary
 
-# Swap threshold voltages on the paths that routing left under the setup margin, and write
-# the layout again; the swaps move no wire, so the parasitics stand. The parasitics are read
-# again so that the corner reports time the swapped cells.
-if {"vt" in $eco_repairs} {
-  set swaps [swap_vt_for_setup $setup_margin [expr {$hold_margin + 5}] 4 $dont_use_cells]
-  puts $summary "vt_swaps $swaps"
-  if {$swaps} {
-    write_layout eco $build_dir final
-    foreach corner {ss ff} { read_spef -corner $corner $build_dir/final.spef }
-  }
-}
-puts $summary "# after"
 puts $summary "cells_changed [llength $changed]"
 puts $summary "nets_rerouted [dict size $nets]"
 puts $summary "router_violations $violations"
 puts $summary "antenna_nets $antenna_nets"
-report_corners eco $summary
-report_tree eco $summary
 puts $summary "slew_violations [slew_violations]"
 close $summary
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/eco_setup.txt
-report_checks -path_delay max -scenes ss -group_path_count 100 -format end -digits 1 >> $report_dir/eco_setup.txt
-report_checks -path_delay min -scenes {ss ff} -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $report_dir/eco_hold.txt
-puts "eco: summary in $report_dir/eco_summary.txt"
