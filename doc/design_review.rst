@@ -436,3 +436,53 @@ come from ``python3 model/gather_model.py``.
        slew beyond the kit's 0.32 ns limit.
      - Found by a probe of the routed databases (runs/release.rst, First
        ECO of the release); no run covers the fix
+   * - 37
+     - The top's ECO wrote its layout a second time after extraction, for
+       its threshold-voltage swaps, and extraction drops the detailed
+       router's patches from the database in memory: the release run's
+       ``final.odb`` at commit ``e5fce91`` kept 678 of route.odb's 66,665
+       patches. Its sign-off run failed routing (26,995 minimum-area markers
+       on M2, 6,100 on M4, 3,909 corner spacings on M3), drc (23,678
+       V1.M2.EN.2, 3,171 M3.S.6, 599 M2.S.6, in the band) and lvs; the
+       router's own count had been 0. The detailed router, started on that
+       database, read 1.3 million markers.
+     - High
+     - The ECO runs in three sessions, and none writes its layout after it
+       has extracted (commit ``9a19b30``, flow/top/eco_session.tcl). The
+       seven wires that the GDS lacked against the database (gds/wires, on
+       M2) were not traced to a cause in this run.
+     - Release run's sign-off at ``e5fce91`` (runs/release.rst, Third ECO);
+       the release run at ``9a19b30`` covers the fix
+   * - 38
+     - The detailed router lays every net that has guides afresh, and the
+       global route stage's guides stay in the database, so each ECO of the
+       top rerouted all 37,000 nets from guides, the unchanged nets' old
+       guides included, rather than its changes: with guides on every net
+       the router's track assignment laid 169,188 and 131,584 wires, with
+       guides on the 19 changed nets alone 229 and 178. On the release's
+       layout such ECOs stalled at 727, 703 and 671 markers.
+     - High
+     - The first ECO session takes every wire off and routes the whole top
+       from the guides as the route stage does (0 markers in 20 passes at
+       ``e5fce91``); the second session takes the guides off every net but
+       its changes, so that the router routes those only (commits ``e5fce91``
+       and ``9a19b30``).
+     - Release run at ``e5fce91`` (first session) and at ``9a19b30`` (second
+       session)
+   * - 39
+     - The ECO judged slew and hold on the route stage's wires, which its
+       own routing then replaced: after the whole top was routed again,
+       ``scan_enable_69_net`` (38 loads in the band beside its driver, 3 at
+       the spine 150 um up a corridor), made BUFx24 at 299.5 ps, read
+       0.559 ns at SS at its far loads (27 pins over 0.32 ns in the
+       release's sign-off at ``e5fce91``), and hold read -2.3 ps at FF on
+       four scan paths between band registers.
+     - High
+     - A second session repairs slew and drives the corridor nets again on
+       the extracted wires (a buffer at the corridor's head for
+       ``scan_enable_69_net``) and routes only those changes; a third swaps
+       cells on hold paths under the 10 ps margin one threshold voltage
+       slower where setup keeps 25 ps (commit ``9a19b30``). On the
+       ``e5fce91`` layout the hold swaps took FF hold from -2.3 to +6.2 ps
+       (163 cells) with setup at SS unchanged at +17.5 ps, in a trial.
+     - Release run at ``9a19b30``

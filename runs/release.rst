@@ -30,6 +30,14 @@ Resumed on   Cut or ended   What ran
 ``d06f2ba``  by hand        every stage kept up to the top's route; the ECO
                             reran with the fix below and ended with 727
                             router markers; the run was stopped before GDS
+``e5fce91``  ended          every stage kept up to the top's route; the ECO
+                            routed the whole top again (0 markers), then GDS,
+                            the top's sign-off (SIGNOFF FAIL: routing, drc,
+                            lvs, slack; electrical open), flat timing (FF hold
+                            -2.3 ps in every mode) and the other steps (14 of
+                            18 passed)
+``9a19b30``  (running)      every stage kept up to the top's route; the ECO
+                            in three sessions (see below)
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -56,7 +64,13 @@ detailed route                 4,369 s
 ECO (first, 992 markers)       4,839 s
 GDS (of that layout)           21 s
 ECO (second, 727 markers)      4,766 s
+ECO (third, whole top routed)  4,525 s
+GDS (of that layout)           21 s
 ============================== ==========
+
+The top's sign-off run of the third ECO's layout (10 jobs) took 69 minutes
+(16:16 to 17:25), bounded by its routing check (4,133 s); clocks and the
+constraint checks took 3,323 s, drc 2,841 s, ir 2,351 s and lvs 954 s.
 
 The slice's stages (6 threads): synthesis 25 s, floorplan 4 s, grid 27 s,
 global placement 93 s, placement 109 s, scan 25 s, tree 146 s, global route
@@ -128,6 +142,77 @@ keeps. Whether the stopped
 starts leave the router worse off, or the band is too full for this ECO, is
 the next thing to settle; the run was stopped there, and the release is not
 finished.
+
+Third ECO of the release
+------------------------
+
+Commit ``e5fce91`` took every wire off after the ECO's changes and routed the
+whole top from the guides, as the route stage does. The ECO's repairs were
+the second ECO's, cell for cell (45 corridor drivers, 249 hold buffers, 332
+cells new or resized, 638 nets), since its steps on one thread repeat. This
+time no start stopped on a pin without access, and the router went from
+28,660 markers after its first pass to 0 at its 20th (the route stage:
+29,124 to 0 in 20), in 4,525 s for the whole stage. After routing, setup read
++3.2 ps at SS, which 11 swaps to SL took to +17.5 ps, and hold -2.3 ps at FF.
+
+Its sign-off run ended in SIGNOFF FAIL hsd_top, 24 checks passed:
+
+=========== ============================================================
+Check       What it found
+=========== ============================================================
+routing     26,995 minimum-area markers on M2, 6,100 on M4, 2,841 on M3,
+            2,190 on M5, 867 on M6; 3,909 corner spacings on M3, 1,704 on
+            M4, 623 on M2, 349 on M5; nearly all in the band (y below
+            50 um, x 225 to 650 um)
+drc         23,678 V1.M2.EN.2 (via enclosure), 3,171 M3.S.6 and 599 M2.S.6
+            (corner spacing), 10 V1.S.3, 4 M4.S.2, 1 M2.S.2; gds/wires: 7
+            wires of the database missing from the GDS, on M2
+lvs         the same 7 wires; 0 shorts, 0 opens
+slack       hold -2.3 ps at FF in func, bist and shift,
+            ``u_slice_merge.gen_node[0].u_node.out_data[40]_reg/QN`` to
+            ``u_plane_in.head_data[138]_reg/SI``; 4 of 15,834 endpoints
+electrical  27 pins over 0.32 ns at SS, worst ``scan_enable_69_22/A`` at
+            0.559 ns; 25 of them are loads of ``scan_enable_69_net``
+=========== ============================================================
+
+Flat timing agreed with the top's own figure: hold -2.3 ps at FF in each
+mode, setup met (func +264.7 ps at FF; SS passed). Channels, SLVT share,
+scan shift through all 72 chains and the four-state run passed.
+
+Cause of the routing and drc markers: the ECO's threshold-voltage swaps wrote
+the layout a second time after extraction, and extraction drops the
+detailed router's patches from the database in memory. The final DEF holds
+678 patch rectangles, against 66,665 in a DEF written from route.odb; the
+markers are the missing patches' minimum areas and via enclosures. The
+detailed router, started on the written database in a trial, read 1.3
+million markers. Route run 15's ECO wrote its layout only before
+extraction.
+
+Cause of the slew and hold misses: the ECO's repairs judged the route stage's
+wires, which its routing then replaced. ``scan_enable_69_net`` (driver at
+549.8, 45.6 um; 38 loads in the band within 20 um of it, 3 at the spine at
+y = 200 um) read 299.5 ps there after the corridor step made its driver
+BUFx24, and 559 ps on the new wires; ``span_res_valid[1]`` read 442.7 ps at
+``u_base_0/_1469_/B``.
+
+A trial of a second repair round on that layout (not in the run) found the
+driver of ``scan_enable_69_net`` already strongest and gave it a buffer at
+the corridor's head, with 10 cells in all and 19 nets to route. A trial of
+hold swaps on it took FF hold from -2.3 to +6.2 ps with 163 cells one
+threshold voltage slower, setup at SS staying +17.5 ps; the first round of
+that trial swapped no flop, since the flow bars new scan flops (SDF*) from
+repair, and the slower variant of a flop that stands already is now allowed.
+
+Fix (commit ``9a19b30``): the ECO runs in three sessions, and none writes its
+layout after it has extracted (flow/top/eco_session.tcl). The first repairs
+on the route stage's wires, routes the whole top from its guides, writes the
+layout and extracts. The second reads that layout and its parasitics, and
+where slew is over the limit repairs and drives the corridor nets again,
+takes the guides off every other net, since the router lays every net that
+has guides afresh (track assignment laid 169,188 and 131,584 wires with
+guides on every net, 229 and 178 with guides on 19), routes only the
+changes, writes and extracts. The third swaps threshold voltages for setup
+and then for hold, writes the layout without extracting, and reports.
 
 The slew at the slices' scan inputs is real and is open: no check of either
 level sees it, since the slice is timed with ideal input transitions and its

@@ -71,3 +71,4 @@ hsd_top release,global_route,39.2,0.0,10.0,0,,
 hsd_top release,route,7.0,0.0,-33.7,,0,
 hsd_top release eco 1,eco,16.0,0.0,6.6,,992,
 hsd_top release eco 2,eco,18.1,0.0,6.3,,727,
+hsd_top release eco 3,eco,17.5,0.0,-2.3,,0,

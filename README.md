@@ -99,15 +99,18 @@ Open items (each in `signoff/pending` where a check fails):
   folder is not finished, and no release 1.0 has been made
   (runs/release.rst). The slice's stages rebuilt to the same databases and
   views byte for byte and its sign-off passed. The top was built from
-  synthesis on the one-thread flow and routed with 0 markers, but its ECO
-  router did not converge: first 992 markers, because the corridor-drive
-  step counted the slices' pins, which carry no slew limit, and took the
-  scan inputs' buffers to BUFx24 along the south edge (fixed in commit
-  `d06f2ba`); then, with that fixed, 727 markers along the band's rows,
-  whose cause is not found (setup +18.1 ps at SS and hold +6.3 ps at FF on
-  that layout). In both, the router's first two starts stopped on two spine
-  flops' scan-enable pins without an access point, which route run 15's ECO
-  never met. The run stands at the top's ECO; every earlier stage is kept.
+  synthesis on the one-thread flow and routed with 0 markers. Its ECO took
+  three tries: 992 router markers (the corridor-drive step counted the
+  slices' pins; fixed in `d06f2ba`), 727 markers (routing only the changes
+  stalled in the band), then, routing the whole top again from its guides
+  (`e5fce91`), 0 markers. That layout's sign-off failed routing, drc and lvs,
+  since the ECO wrote its layout again after extraction, which drops the
+  router's patches (26,995 minimum-area and 23,678 via-enclosure markers),
+  and missed hold at FF by 2.3 ps and slew at 27 pins (0.559 ns on
+  `scan_enable_69_net`), since the ECO had judged the route stage's wires
+  (design review rows 37 to 39). Commit `9a19b30` runs the ECO in three
+  sessions, none writing after extraction, with a second repair round on
+  the new wires and hold swaps; the release run was resumed on it.
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
   scan and tree stages call, tries nets of equal length in the order in
   which they lie in memory, so on one placed database and one thread the
