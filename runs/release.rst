@@ -36,8 +36,9 @@ Resumed on   Cut or ended   What ran
                             lvs, slack; electrical open), flat timing (FF hold
                             -2.3 ps in every mode) and the other steps (14 of
                             18 passed)
-``9a19b30``  (running)      every stage kept up to the top's route; the ECO
-                            in three sessions (see below)
+``9a19b30``  (running at    every stage kept up to the top's route; the ECO
+             the session's  in three sessions (see below); its second session
+             end)           was routing when these records were written
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -213,6 +214,28 @@ has guides afresh (track assignment laid 169,188 and 131,584 wires with
 guides on every net, 229 and 178 with guides on 19), routes only the
 changes, writes and extracts. The third swaps threshold voltages for setup
 and then for hold, writes the layout without extracting, and reports.
+
+ECO in three sessions (commit ``9a19b30``)
+-----------------------------------------
+
+The first session repeated the third ECO's work exactly: the same 332 cells
+and 638 nets, the router's markers pass for pass (28,660, 8,674, ... 0), and
+setup +3.2 ps at SS, hold -2.3 ps at FF and 27 slew violations after
+routing. Its layout was written before extraction.
+
+The second session found the 27 pins over the limit and made the changes
+that the trial had made: six corridor drivers one size up, a head buffer for
+``scan_enable_69_net`` and one for ``u_base_0/net22022``, 10 cells and 19 nets
+in all. With guides on those 19 nets only, the router's first pass left 418
+markers and its next ones 83, 84, 63 and 63. Of the 63, 61 are M1 and M2
+spacings between the clock trees' root nets (``clknet_0_*``, routed at
+double spacing) and the rails or their neighbours, and none lies on a net
+that the session changed: the first session's router had finished with 0
+markers on the same wires. So the router reads a net that keeps its wires
+but has no guides with its double spacing at places where, routing it, it
+had accepted the wire; whether sign-off's routing check sees those places is
+for this run's sign-off to show. The run went on to its third session, GDS and
+sign-off after these records were written.
 
 The slew at the slices' scan inputs is real and is open: no check of either
 level sees it, since the slice is timed with ideal input transitions and its
