@@ -42,7 +42,7 @@ runs/runs.csv), and its whole sign-off run (the command of `make
 signoff-top-run`, runs/top_signoff.txt), which ends in SIGNOFF FAIL with slew
 at one pin open and the clocks check failing only to ask for its pending row
 to be removed, which is done. Bench, coverage and mutant figures of the top come
-from CI, which passed on a clean clone of commit `556210e` (9 steps, 351 s).
+from CI, which passed on a clean clone of commit `df57da9` (9 steps, 367 s).
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
 estimates.
@@ -110,7 +110,12 @@ Open items (each in `signoff/pending` where a check fails):
   `scan_enable_69_net`), since the ECO had judged the route stage's wires
   (design review rows 37 to 39). Commit `9a19b30` runs the ECO in three
   sessions, none writing after extraction, with a second repair round on
-  the new wires and hold swaps; the release run was resumed on it.
+  the new wires and hold swaps; the release run was resumed on it. Its
+  first session repeated the routed layout exactly; in its second, the
+  router read 63 markers on unchanged clock root nets (double spacing
+  against the rails), which the first session's router had left at 0, and
+  the run was still going when this was written (runs/release.rst, ECO in
+  three sessions).
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
   scan and tree stages call, tries nets of equal length in the order in
   which they lie in memory, so on one placed database and one thread the
