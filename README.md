@@ -116,6 +116,9 @@ Open items (each in `signoff/pending` where a check fails):
   against the rails), which the first session's router had left at 0, and
   the run was still going when this was written (runs/release.rst, ECO in
   three sessions).
+- `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
+  of the same structure; they are to become one once the release run that
+  uses them has ended.
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
   scan and tree stages call, tries nets of equal length in the order in
   which they lie in memory, so on one placed database and one thread the
