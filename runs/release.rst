@@ -36,9 +36,11 @@ Resumed on   Cut or ended   What ran
                             lvs, slack; electrical open), flat timing (FF hold
                             -2.3 ps in every mode) and the other steps (14 of
                             18 passed)
-``9a19b30``  (running at    every stage kept up to the top's route; the ECO
-             the session's  in three sessions (see below); its second session
-             end)           was routing when these records were written
+``9a19b30``  out of memory  every stage kept up to the top's route; the ECO
+                            in three sessions (see below); its second
+                            session's router was killed out of memory (49 GB)
+                            in its stubborn-tiles passes, so the stage left
+                            no layout
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -234,8 +236,12 @@ that the session changed: the first session's router had finished with 0
 markers on the same wires. So the router reads a net that keeps its wires
 but has no guides with its double spacing at places where, routing it, it
 had accepted the wire; whether sign-off's routing check sees those places is
-for this run's sign-off to show. The run went on to its third session, GDS and
-sign-off after these records were written.
+for a sign-off run to show. The router then went into its stubborn-tiles
+passes on the 63 markers, whose workers grew until the kernel killed the
+process at 49 GB of memory (make: error 137), so the ECO stage left no
+layout and the run stopped there. The second session needs a router that
+can settle the markers on nets that it did not change, or leaves those nets
+their guides, and fewer threads or passes in its last passes.
 
 The slew at the slices' scan inputs is real and is open: no check of either
 level sees it, since the slice is timed with ideal input transitions and its

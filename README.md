@@ -114,7 +114,8 @@ Open items (each in `signoff/pending` where a check fails):
   first session repeated the routed layout exactly; in its second, the
   router read 63 markers on unchanged clock root nets (double spacing
   against the rails), which the first session's router had left at 0, and
-  the run was still going when this was written (runs/release.rst, ECO in
+  its stubborn-tiles passes on them ran out of memory (49 GB), so the ECO
+  stage left no layout and the run stopped there (runs/release.rst, ECO in
   three sessions).
 - `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
   of the same structure; they are to become one once the release run that
