@@ -16,7 +16,8 @@ module cand_out (
   input  logic        m_axis_tready,
   output logic        m_axis_tlast,
 
-  output logic        trailer_sent
+  output logic        trailer_sent,
+  output logic        trailer_waiting
 );
 
   logic [63:0] beat_data;
@@ -41,6 +42,9 @@ module cand_out (
   );
 
   assign m_axis_tvalid = beat_valid & rst_n;
+
+  // A trailer in the output register belongs to a pass that is still queued
+  assign trailer_waiting = beat_valid & m_axis_tlast;
 
   // Count trailers as they leave
   always_ff @(posedge clk) begin

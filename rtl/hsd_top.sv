@@ -60,6 +60,8 @@ module hsd_top (
   logic [7:0]           ready;
   logic [7:0]           busy;
   logic [3:0]           queue_count;
+  logic                 trailer_waiting;
+  logic [3:0]           passes_queued;
   logic [7:0]           load_valid;
   logic                 load_first;
   logic                 load_last;
@@ -275,8 +277,12 @@ module hsd_top (
     .m_axis_tvalid(m_axis_cand_tvalid),
     .m_axis_tready(m_axis_cand_tready),
     .m_axis_tlast (m_axis_cand_tlast),
-    .trailer_sent (trailer_sent)
+    .trailer_sent (trailer_sent),
+    .trailer_waiting(trailer_waiting)
   );
+
+  // A pass stays queued until its trailer has left m_axis_cand
+  assign passes_queued = queue_count + {3'b000, trailer_waiting};
 
   // Control port
   axil_regs u_axil_regs (
@@ -328,7 +334,7 @@ module hsd_top (
     .read_data    (read_data),
     .ready        (ready),
     .busy         (busy),
-    .queue_count  (queue_count),
+    .queue_count  (passes_queued),
     .bist_active  (bist_active),
     .bist_done    (bist_done),
     .trailer_sent (trailer_sent),

@@ -75,7 +75,9 @@ set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# BIST status reaches the TAP through sync_2ff, bounded and without hold
-# for the same reason
+# BIST done reaches the TAP through sync_2ff. The TAP captures the 64 fail
+# flags and their OR directly, and only while the synchronized done is 1,
+# when the flags no longer change. Both kinds of path are bounded to one clk
+# period and not checked for hold.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
