@@ -16,6 +16,11 @@ set held {}
 # extracted parasitics, and the router routes only their changes, on the wires it left. Every
 # other net loses its guides, since the router routes every net that has guides from them
 # afresh (the first session's 37,273 nets); with guides on the changes alone it routes those.
+# Nets with a non-default rule (the clock roots, at double spacing) keep their guides and are
+# routed again as well: kept without guides, the router judged their wires against the rails at
+# double spacing where, routing them, it had accepted them, and stalled at 63 markers.
+# The router runs on 6 threads here, since at 14 its stubborn-tiles passes on those markers
+# grew past the machine's 47 GB.
 set second_cells 0
 set second_nets 0
 if {"electrical" in $eco_repairs && [slew_violations] > 0} {
@@ -40,16 +45,27 @@ if {"electrical" in $eco_repairs && [slew_violations] > 0} {
   }
   set changed_second [place_changed_cells $block $before]
   set nets_second [unroute_cell_nets $changed_second]
+  set spaced_nets 0
+  if {[llength $changed_second]} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] eq "NULL" || [dict exists $nets_second [$net getName]]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set nets_second [$net getName] $net
+      incr spaced_nets
+    }
+  }
   set second_cells [llength $changed_second]
   set second_nets [dict size $nets_second]
-  puts "eco: second round, $second_cells cells and $second_nets nets to route again"
+  puts "eco: second round, $second_cells cells and $second_nets nets to route again, $spaced_nets of them at double spacing"
   global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion_second.rpt
   clear_global_router $clock_layers
   foreach net [$block getNets] {
     if {![dict exists $nets_second [$net getName]]} { $net clearGuides }
   }
+  set violations 0
   if {$second_nets} {
-    set_thread_count 14
+    set_thread_count 6
     set violations [route_eco $block $report_dir [list -droute_end_iter 23]]
     set_thread_count $thread_count
   }
@@ -61,6 +77,7 @@ if {"electrical" in $eco_repairs && [slew_violations] > 0} {
   puts $summary "# after the second round"
   puts $summary "second_round_cells $second_cells"
   puts $summary "second_round_nets $second_nets"
+  puts $summary "second_round_double_spacing_nets $spaced_nets"
   puts $summary "router_violations $violations"
   puts $summary "antenna_nets $antenna_nets"
   report_corners eco $summary
