@@ -108,9 +108,12 @@ margins). An edge outside the window is covered by no timing run. In shift
 mode both clocks run at the shift period from their pins and keep the same
 window, so you drive them from one source there as well.
 
-``tck`` is asynchronous to both. Every signal between ``tck`` and ``clk``
-passes a two-flop synchronizer, and the constraints bound those paths to one
-``clk`` period without a hold check.
+``tck`` is asynchronous to both. The BIST run bit and done cross between
+``tck`` and ``clk`` through two-flop synchronizers. The TAP captures the 64
+fail flags and their OR without a synchronizer, and only while the
+synchronized done is 1, when the flags do not change, so a chip-level CDC run
+can waive those 65 paths as qualified by done. The constraints bound every
+path between ``tck`` and ``clk`` to one ``clk`` period without a hold check.
 
 The top builds its own clock trees, so each clock reaches its port registers
 some time after its pin. The port budgets count from that arrival (section

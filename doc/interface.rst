@@ -73,8 +73,10 @@ arrives at the ``axil_clk`` port between 0 and 100 ps after the rising edge of
 Paths between the two clocks are timed synchronously across that window, and
 no synchronizer is used between them.
 
-``tck`` is asynchronous to both. Every signal that crosses between ``tck`` and
-``clk`` passes a two-flop synchronizer.
+``tck`` is asynchronous to both. The BIST run bit and done cross between
+``tck`` and ``clk`` through two-flop synchronizers. The TAP captures the 64
+fail flags and their OR directly, and only while the synchronized done is 1,
+when the flags do not change.
 
 Each reset asserts asynchronously and is released synchronously to its own
 clock. A reset of one domain alone does the following.
@@ -88,8 +90,9 @@ rst_n       Every ``clk`` register returns to its reset value: slices become
             BIST stops. ``s_axis_plane_tready`` and ``m_axis_cand_tvalid`` are 0
             while ``rst_n`` is low and until the release completes. A pass whose
             records were being sent ends without its trailer. AXI4-Lite accesses
-            that reach core registers during the reset are answered with SLVERR
-            and have no effect.
+            during the reset are answered with SLVERR and have no effect. An
+            access whose handshakes complete after ``rst_n`` has risen is
+            served normally.
 axil_rst_n  Only the AXI4-Lite port logic is reset. All ready and valid outputs
             of the port are 0 while ``axil_rst_n`` is low. An access in progress
             is dropped and gets no response. A PASS_START that is held when
@@ -259,13 +262,17 @@ other bits 0
 
 The output follows AXI4-Stream rules: once ``tvalid`` is 1 the beat is held
 until ``tready`` is 1. While ``tready`` is 0 the passes behind it wait, and
-slices whose lists are not taken stay busy.
+slices whose lists are not taken stay busy. The output sends at most one beat
+every two cycles. A pass stays queued until its trailer has been taken at
+``m_axis_cand``.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses. Reads of unused addresses return
-0 and writes to them are ignored, both with OKAY. Unused bits read as 0.
+Registers are 32 bits wide at byte addresses, and address bits [1:0] are
+ignored. Reads of unused addresses return 0 and writes to them are ignored,
+both with OKAY. Unused bits read as 0. Reads of a WO register return 0, and
+writes to an RO register are ignored with OKAY.
 
 ========= ============= ==== ==============================================
 Address   Name          Acc  Fields
@@ -276,7 +283,8 @@ Address   Name          Acc  Fields
                              [19:16] queued passes, [24] BIST running,
                              [25] BIST done
 0x008     PASS_START    WO   [7:0] slice mask, [15:8] pass tag
-0x00C     PASS_COUNT    RO   [15:0] trailers sent since reset
+0x00C     PASS_COUNT    RO   [15:0] trailers sent since reset, wraps
+                             at 2^16
 0x010     CAPS          RO   [3:0] gather lanes per slice, [11:8] slices
 0x020     GEOMETRY      RW   [6:0] NB (1 to 127), [13:8] NZ (0 to 63)
 0x040+4i  SEG_BASE[h]   RW   [12:0] power index, h = i+1, i = 0 to 15
@@ -304,11 +312,12 @@ first candidate. A data beat of a tile writes four words, one access each, up
 to the 512th beat, and a header writes nothing. Each BIST operation is one
 access on each of the 64 banks.
 
-A write to a search register (0x020 to 0x0EC) while any slice is busy is
-answered with SLVERR and has no effect, so a search never sees registers
-change. Accesses to core registers while ``rst_n`` is low, and PASS_START
-while memory BIST runs, are answered with SLVERR and have no effect. All
-search registers reset to 0.
+A write to GEOMETRY, SEG_BASE, SEG_PITCH, MEAN, SCALE or THRESH (the search
+registers) while any slice is busy is answered with SLVERR and has no effect,
+so a search never sees its registers change. While ``rst_n`` is low, every
+access, to any address, is answered with SLVERR and has no effect. PASS_START
+while memory BIST runs is answered with SLVERR and has no effect. All search
+registers reset to 0.
 
 JTAG and memory BIST
 --------------------
@@ -328,11 +337,21 @@ BYPASS       0b1111 1         Every other code selects BYPASS as well
 
 Setting run starts March C- (w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
 r0), with all-zero and all-one words, on all 64 banks in parallel at core
-speed. Starting BIST makes every slice empty and stalls the plane input. done
-rises when the march ends, and the fail flags are valid from then. Clearing
-run returns the banks to functional use. ``rst_n``, ``trst_n`` and Test-Logic-Reset also end
-BIST. After ``rst_n`` a march starts only when run is written 0 and then 1
-again. Allow 3,000 cycles of ``clk`` for the march.
+speed. Starting BIST makes every slice empty and stalls the plane input. The
+march takes the banks, and the plane input stalls, at most 5 ``clk`` cycles
+after the falling edge of ``tck`` in the Update-DR that sets run. Clearing run
+returns the banks to functional use, and the plane input resumes within 22
+cycles. ``rst_n``, ``trst_n`` and Test-Logic-Reset also end BIST. After
+``rst_n`` a march starts only when run is written 0 and then 1 again. Allow
+3,000 cycles of ``clk`` for the march.
+
+done rises only when a march ends, and the fail flags are valid from then. It
+falls when BIST ends (run cleared, ``rst_n``, ``trst_n`` or Test-Logic-Reset),
+and a march that is stopped earlier leaves it 0.
+
+Starting BIST ends a packet that is open at the plane input. Its slice stays
+empty, and the packet's later beats are discarded as beats outside a packet. A
+header that waits in the input buffer starts its packet after run is cleared.
 
 Starting BIST aborts every pass that has started and has not yet sent its
 trailer, whether its members are still searching, its records are being sent
@@ -369,3 +388,84 @@ specification's latency table.
 A slice gathers a candidate's 16 powers over its gather lanes (LANES, 8 by
 default), one read per lane and bank a cycle, so a candidate needs at least
 16/LANES cycles.
+
+Slice partition
+---------------
+
+Each slice is the hardened partition ``hsd_slice``, with its own sign-off and
+its own runs of the testbench. All of its ports are on ``clk``, and its
+inputs come from registers of the top.
+
+============= ===== ===== ====================================================
+Port          Dir   Width Function
+============= ===== ===== ====================================================
+clk           in    1     Core clock
+rst_n         in    1     Reset, active low, already synchronized by the top
+load_valid    in    1     Tile beat valid
+load_first    in    1     Header beat
+load_last     in    1     Last beat of the tile
+load_data     in    256   Beat data
+cfg_valid     in    1     Search register write
+cfg_addr      in    6     Register byte address bits [7:2]
+cfg_data      in    32    Register field, bits [19:0] used
+ctl_start     in    1     Pass start pulse
+ctl_busy      out   1     Pass in progress
+ctl_pass_end  out   1     Pulse after the end-of-list beat is taken
+res_valid     out   1     Result beat valid
+res_end       out   1     End-of-list beat
+res_data      out   56    Record bits [55:0]
+res_ready     in    1     Result beat taken
+bist_en       in    1     Banks owned by memory BIST
+bist_ce       in    1     BIST chip enable, all eight banks
+bist_we       in    1     BIST write
+bist_addr     in    8     BIST word address
+bist_wbit     in    1     Bit repeated over the BIST word
+bist_cmp      in    1     Compare the read data one cycle later
+bist_clear    in    1     Clear the fail flags
+bist_fail     out   8     Sticky fail flag of bank n
+scan_in       in    8     Scan chain inputs
+scan_enable   in    1     Scan shift
+scan_out      out   8     Scan chain outputs
+test_mode     in    1     Clock gates open, for scan
+perf_gather   out   1     Gather cycle
+perf_cand     out   1     Candidate completed
+perf_access   out   4     Banks accessed, 0 to 8
+============= ===== ===== ====================================================
+
+One cycle of ``cfg_valid`` writes ``cfg_data`` into the search register at
+byte address ``cfg_addr`` x 4, with the field placement of the Registers
+table. The slice keeps its own copy of GEOMETRY, SEG_BASE, SEG_PITCH, MEAN,
+SCALE and THRESH, and ignores every other address.
+
+A tile arrives one beat a cycle on ``load_valid``, which has no ready. The
+header beat has ``load_first`` at 1 and carries b0 in bits [21:0] and the tile
+tag in bits [31:24]. The data beats follow in tile order, and ``load_last``
+marks the final beat. A pass may start at the earliest in the cycle after
+``load_last``.
+
+``ctl_start`` is a one-cycle pulse, and the slice takes it only while it is
+idle. ``ctl_busy`` is 1 from the cycle after ``ctl_start`` until the
+end-of-list beat has been taken, and ``ctl_pass_end`` pulses once, in the
+cycle after that beat is taken.
+
+The result link follows ready/valid rules. Each beat with ``res_end`` at 0
+carries a record in ``res_data``, best first, up to 16. One beat with
+``res_end`` at 1 and no record closes the list, also when the list is empty.
+
+While ``bist_en`` is 1 the banks belong to memory BIST. One cycle of
+``bist_ce`` is one operation on all eight banks at ``bist_addr``, a write of a
+word of all ``bist_wbit`` when ``bist_we`` is 1 and a read otherwise. With
+``bist_cmp`` set on a read, the read data is compared one cycle later with
+that word, and a mismatch in bank n sets ``bist_fail[n]``, which stays set
+until ``bist_clear``.
+
+``perf_gather`` is 1 in every cycle in which the slice gathers, from the
+cycle after its start until its last candidate has been read from the banks.
+``perf_cand`` is 1 in the cycle in which a candidate's 16 powers are complete.
+``perf_access`` gives the number of banks whose chip enable was high in the
+previous cycle.
+
+Configuration writes and tile loads are not allowed while the slice is busy,
+and tile loads are not allowed while ``bist_en`` is 1. The top refuses such
+writes, holds such headers and gates such beats, so the slice does not check
+them. A ``ctl_start`` while the slice is busy is ignored.

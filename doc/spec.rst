@@ -330,8 +330,10 @@ across that window. The window sets the margins between the two clocks.
   900 ps. Hold is checked on the same edge as inside one clock, and a late
   launch only adds margin.
 
-Every signal between ``tck`` and ``clk`` passes a ``sync_2ff``, and those paths
-are declared asynchronous.
+The BIST run bit and done cross between ``tck`` and ``clk`` through
+``sync_2ff``. The TAP captures the 64 fail flags and their OR without a
+synchronizer, and only while the synchronized done is 1, when the flags do not
+change. The paths between the two clocks are declared asynchronous.
 
 Resets
 ------
@@ -723,6 +725,10 @@ test=virus sets the registers for that bound:
 
 * GEOMETRY holds NB = 2 and NZ = 63, and the tiles of slices 1 to 7 have
   b0 mod 16 = 7. The random tiles cover all 8,192 powers.
+* MEAN[s] is 32,768 times the stage's harmonic count, SCALE[s] is 919, 650,
+  459 and 325 for S2 to S16, and THRESH[s] is 12,000. bank_access_pct depends
+  on them, since the lists that pass the threshold set the time between
+  passes.
 * SEG_BASE[h] is 4 x ((h-1) mod 8) + 1,024 x floor((h-1)/8) + 3 and
   SEG_PITCH[h] is 32. Harmonic h reads bank (h-1) mod 8 at the first bin of a
   row and the next bank at the second, and every row has its own word in the
