@@ -204,7 +204,7 @@ eco: $(SLICE)/final.odb
 # Own checks on the built slice
 check-slice: $(SLICE)/place.odb
 	tclsh scripts/check_slvt.tcl $(SLICE)/place.v
-	LAYOUT=$(SLICE)/place.odb $(OPENROAD) scripts/check_utilization.tcl
+	LAYOUT=$(SLICE)/place.odb STAGE=placed $(OPENROAD) scripts/check_utilization.tcl
 	LAYOUT=$(SLICE)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Continuous integration: the slice through global placement
@@ -220,7 +220,8 @@ ci-slice: $(SLICE)/global_place.odb
 check-scripts:
 	@mkdir -p $(LOGS)
 	@for run in "tclsh scripts/check_slvt.tcl tests/cases/bad_slvt/netlist.v" \
-	            "env LAYOUT=tests/cases/bad_utilization/slice.def $(OPENROAD) scripts/check_utilization.tcl" \
+	            "env LAYOUT=tests/cases/bad_utilization/slice.def STAGE=placed $(OPENROAD) scripts/check_utilization.tcl" \
+	            "env LAYOUT=tests/cases/bad_utilization_routed/slice.def STAGE=routed $(OPENROAD) scripts/check_utilization.tcl" \
 	            "env LAYOUT=tests/cases/bad_floorplan/slice.def $(OPENROAD) scripts/check_floorplan.tcl"; do \
 	  echo "check-scripts: $$run"; \
 	  if $$run > $(LOGS)/check_scripts.log 2>&1; then echo "check-scripts: a bad input passed"; exit 1; fi; \

@@ -357,7 +357,10 @@ not a timed mode. In functional use tie ``test_mode`` and ``scan_enable`` to
 through every chain of the final netlists with ``test_mode``,
 ``scan_enable``, ``rst_n`` and ``axil_rst_n`` at 1, ``trst_n`` at 0 and both
 clocks from one source. On the routed netlist of route run 11 all 72 chains
-pass.
+shift. Before it shifts, the script traces every chain and fails on a chain of
+more than 1,000 flip-flops, or on one whose flip-flops trace back through
+buffers, inverters and clock gates to more than one clock port. These two
+checks have not yet run on a final netlist.
 
 TAP
 ~~~
@@ -570,9 +573,9 @@ Figures to meet
      - At most 24,993 um2
      - hsd_slice sign-off (goals, die area)
    * - Partition utilization
-     - 53%
-     - ``scripts/check_utilization.tcl`` on the routed slice, and within 7
-       points at placement
+     - 53%, within 1 point on the routed slice and within 7 points on the
+       placed slice
+     - ``scripts/check_utilization.tcl``, told the stage by its caller
    * - Channels between slices, spine included
      - At most 12 um
      - ``scripts/check_channels.tcl``

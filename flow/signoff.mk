@@ -96,7 +96,7 @@ signoff-top-run: signoff-top-build signoff-slice-run
 
 # Own checks on the routed databases
 signoff-slice-utilization: signoff-slice-build
-	$(call record,slice_utilization,env LAYOUT=$(SLICE)/final.odb $(OPENROAD) scripts/check_utilization.tcl,\
+	$(call record,slice_utilization,env LAYOUT=$(SLICE)/final.odb STAGE=routed $(OPENROAD) scripts/check_utilization.tcl,\
 	  $(SLICE)/final.odb scripts/check_utilization.tcl flow/common/read_layout.tcl)
 
 signoff-slice-slvt: signoff-slice-build
@@ -148,11 +148,17 @@ $(FLAT_RUNS): signoff-flat-%: signoff-slice-run signoff-top-run | $(CHECK_KIT_LI
 	  scripts/flat_timing.tcl $(CHECK_STATUS)/slice_signoff.hash $(CHECK_STATUS)/top_signoff.hash)
 
 # Each of these scripts on the inputs that it must fail
-BAD_INPUTS := scan_broken_chain scan_stuck_enable four_state_x flat_timing_tight flat_timing_open handoff_unlisted
+BAD_INPUTS := scan_broken_chain scan_stuck_enable scan_long_chain scan_mixed_clock four_state_x flat_timing_tight \
+  flat_timing_open handoff_unlisted
 BAD_scan_broken_chain = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_broken_chain/netlist.v \
   --order scan_pair=tests/cases/scan_broken_chain/scan_chains.txt --clock clk --work $(CHECKS)/scan_broken_chain
 BAD_scan_stuck_enable = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_stuck_enable/netlist.v \
   --order scan_pair=tests/cases/scan_stuck_enable/scan_chains.txt --clock clk --work $(CHECKS)/scan_stuck_enable
+BAD_scan_long_chain = $(SCAN_SHIFT) --top scan_long --netlist tests/cases/scan_long_chain/netlist.v --clock clk \
+  --work $(CHECKS)/scan_long_chain
+BAD_scan_mixed_clock = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_mixed_clock/netlist.v \
+  --order scan_pair=tests/cases/scan_mixed_clock/scan_chains.txt --clock clk --clock axil_clk \
+  --work $(CHECKS)/scan_mixed_clock
 BAD_four_state_x = $(FOUR_STATE) --design tests/cases/four_state_x/design.json --control start_ready \
   --control done_valid --work $(CHECKS)/four_state_x
 BAD_flat_timing_tight = $(call FLAT_TIMING,func,SS,FLAT_TOP=tiny_top FLAT_BLOCK=tiny_block \
@@ -168,6 +174,8 @@ BAD_handoff_unlisted = tclsh flow/handoff/manifest.tcl tests/cases/handoff_unlis
 # The failure that each bad input must give
 EXPECT_scan_broken_chain := FAIL chain 1 is broken: the chain ends on the constant 0
 EXPECT_scan_stuck_enable := FAIL chain 1: .* bits wrong
+EXPECT_scan_long_chain := FAIL chain 0 holds 1001 flops, more than 1000
+EXPECT_scan_mixed_clock := FAIL chain 0 mixes clocks: 3 flops on clk, 1 on axil_clk
 EXPECT_four_state_x := FAIL done_valid unknown
 EXPECT_flat_timing_tight := FAIL func_ss: setup slack
 EXPECT_flat_timing_open := FAIL func_ss: 1 unconstrained endpoints

@@ -1,10 +1,4 @@
-# Partition utilization of a placed slice
-
-# The outline reserves 30% of the logic area, about seven points of the core, for scan, tree
-# and hold cells, so a placed slice sits that far below the target and a routed one near it.
-# Seven points either side covers both.
-set target_pct 53.0
-set tolerance_pct 7.0
+# Partition utilization of a slice
 
 source flow/common/kit.tcl
 source flow/common/read_layout.tcl
@@ -30,8 +24,36 @@ if {$core_area <= 0} {
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "check_utilization: %.1f um2 of cells and macros in a %.1f um2 core" $area $core_area]
 
-if {abs($utilization - $target_pct) > $tolerance_pct} {
-  puts [format "check_utilization: FAIL utilization %.1f%% is outside %.0f%% +/- %.0f" $utilization $target_pct $tolerance_pct]
+# Choose the band from the stage that the caller names
+# A placed slice does not yet hold its scan, tree and hold cells, for which the outline reserves
+# about seven points of the core, so it gets 7 points either side. A routed slice gets 1 point,
+# and a layout called routed must carry signal wires.
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : ""}]
+set routed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    incr routed_nets
+  }
+}
+set target_pct 53.0
+if {$stage eq "routed"} {
+  set tolerance_pct 1.0
+} elseif {$stage eq "placed"} {
+  set tolerance_pct 7.0
+} else {
+  puts "check_utilization: FAIL STAGE must be placed or routed, not '$stage'"
   exit 1
 }
-puts [format "check_utilization: utilization %.1f%% within %.0f%% +/- %.0f" $utilization $target_pct $tolerance_pct]
+puts "check_utilization: $stage layout, $routed_nets signal nets with wires"
+if {$stage eq "routed" && $routed_nets == 0} {
+  puts "check_utilization: FAIL the routed layout has no signal wires"
+  exit 1
+}
+
+if {abs($utilization - $target_pct) > $tolerance_pct} {
+  puts [format "check_utilization: FAIL utilization %.1f%% of the %s slice is outside %.0f%% +/- %.1f" \
+    $utilization $stage $target_pct $tolerance_pct]
+  exit 1
+}
+puts [format "check_utilization: utilization %.1f%% of the %s slice within %.0f%% +/- %.1f" \
+  $utilization $stage $target_pct $tolerance_pct]

@@ -11,6 +11,7 @@ import sys
 PROGRESS = "scan_shift:"
 SCAN_DATA_PIN = "SI"
 SCAN_ENABLE_PIN = "SE"
+CHAIN_LIMIT = 1000
 
 
 def say(text):
@@ -501,13 +502,85 @@ def state_polarity(cell, output_pin):
     return data_pin, data_inverts ^ output_inverts, state["kind"] == "ff"
 
 
-def trace_chain(design, top, chain, scan_in, scan_out):
-    """Members from scan_in to scan_out, and the chain's inversion"""
+class ClockFault(Exception):
+    pass
+
+
+def clock_port(design, module, stack, path, instance, cell, cache):
+    """Top-level port that a flop's clock pin comes from, through buffers, inverters and clock gates"""
+    where = f"the clock of {path}{instance}"
+    pins = re.findall(r"[A-Za-z_]\w*", cell.state.get("clocked_on", ""))
+    if len(pins) != 1:
+        raise ClockFault(f"{where} ({cell.name}) is not one pin")
+    bit = design.connections[module.name].get((instance, pins[0]))
+    if bit is None:
+        raise ClockFault(f"{where} is unconnected")
+    stack = list(stack)
+    visited = set()
+    while True:
+        aliases = design.aliases[module.name]
+        while bit in aliases:
+            bit = aliases[bit]
+        key = (path, bit)
+        if key in cache:
+            port = cache[key]
+            break
+        if key in visited:
+            raise ClockFault(f"{where} loops at {path}{bit}")
+        visited.add(key)
+        if bit.startswith("1'b"):
+            raise ClockFault(f"{where} is tied to {bit} at {path or module.name}")
+        driver = design.drivers[module.name].get(bit)
+        if driver is None:
+            raise ClockFault(f"{where} has no driver at {path}{bit}")
+
+        # Leave a block through its input port
+        if driver[0] == "port":
+            if not stack:
+                port = bit
+                break
+            parent, parent_path, block = stack.pop()
+            outer = design.connections[parent.name].get((block, bit))
+            if outer is None:
+                raise ClockFault(f"{where} stops at the unconnected port {path}{bit}")
+            module, path, bit = parent, parent_path, outer
+            continue
+
+        # Enter a block through its output port
+        _, source, cell_name, source_pin = driver
+        if cell_name in design.modules:
+            stack.append((module, path, source))
+            module = design.modules[cell_name]
+            path = f"{path}{source}/"
+            bit = source_pin
+            continue
+
+        # Pass a buffer, an inverter or a clock gate
+        source_cell = design.cells.get(cell_name)
+        input_pin = None
+        if source_cell is not None and source_cell.gating:
+            input_pin = source_cell.gate_pins.get("clock_gate_clock_pin")
+        elif source_cell is not None and source_cell.state is None and source_pin in source_cell.functions:
+            input_pin, _ = single_input_polarity(source_cell, source_cell.functions[source_pin])
+        if input_pin is None:
+            raise ClockFault(f"{where} passes {path}{source} ({cell_name}), which is neither a buffer, an "
+                             f"inverter nor a clock gate")
+        bit = design.connections[module.name].get((source, input_pin))
+        if bit is None:
+            raise ClockFault(f"{where} stops at the unconnected {path}{source}/{input_pin}")
+    for key in visited:
+        cache[key] = port
+    return port
+
+
+def trace_chain(design, top, chain, scan_in, scan_out, clock_cache):
+    """Members from scan_in to scan_out, the chain's inversion and the clock port of each flop"""
     module = design.modules[top]
     stack = []
     path = ""
     bit = f"{scan_out}[{chain}]" if scan_out in module.ranges else scan_out
     members = []
+    clocks = []
     inverts = 0
     seen = set()
     while True:
@@ -549,6 +622,9 @@ def trace_chain(design, top, chain, scan_in, scan_out):
         if cell.state is not None:
             data_pin, stage_inverts, takes_cycle = state_polarity(cell, pin)
             members.append(("flop" if takes_cycle else "latch", path, module.name, instance))
+            if takes_cycle:
+                clocks.append((f"{path}{instance}", clock_port(design, module, stack, path, instance, cell,
+                                                              clock_cache)))
         else:
             function = cell.functions.get(pin)
             if function in ("0", "1"):
@@ -563,7 +639,8 @@ def trace_chain(design, top, chain, scan_in, scan_out):
             raise ValueError(f"{path}{instance}/{data_pin} is unconnected")
         bit = connection
     members.reverse()
-    return members, inverts
+    clocks.reverse()
+    return members, inverts, clocks
 
 
 def copies_of(modules, top):
@@ -778,9 +855,14 @@ def main():
     problems = []
     traces = {}
     on_chains = 0
+    clock_cache = {}
     for chain in range(chains):
         try:
-            members, inverts = trace_chain(design, options.top, chain, options.scan_in, options.scan_out)
+            members, inverts, clocks = trace_chain(design, options.top, chain, options.scan_in, options.scan_out,
+                                                   clock_cache)
+        except ClockFault as error:
+            problems.append(f"chain {chain}: {error}")
+            continue
         except (ValueError, KeyError) as error:
             problems.append(f"chain {chain} is broken: {error}")
             continue
@@ -792,8 +874,19 @@ def main():
         problems += check_order(options.top, chain, members, orders)
         traces[chain] = (flops, inverts)
         on_chains += flops
-        say(f"chain {chain}: {flops} flops, {latches} latches, "
+        clocked = {}
+        for flop, port in clocks:
+            clocked.setdefault(port, []).append(flop)
+        say(f"chain {chain}: {flops} flops on {', '.join(sorted(clocked))}, {latches} latches, "
             f"{'inverts' if inverts else 'keeps'} the data")
+
+        # Hold each chain to the length and clock limits
+        if flops > CHAIN_LIMIT:
+            problems.append(f"chain {chain} holds {flops} flops, more than {CHAIN_LIMIT}")
+        if len(clocked) > 1:
+            ports = sorted(clocked, key=lambda port: (-len(clocked[port]), port))
+            others = ", ".join(f"{len(clocked[port])} on {port} (first {clocked[port][0]})" for port in ports[1:])
+            problems.append(f"chain {chain} mixes clocks: {len(clocked[ports[0]])} flops on {ports[0]}, {others}")
 
     # Count scan flops on no chain
     scan_cells = 0
