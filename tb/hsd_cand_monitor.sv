@@ -12,6 +12,8 @@ module hsd_cand_monitor
 
   int          ready_percent = 100;
   bit          ready_hold = 0;
+  bit          trailer_hold = 0;
+  logic        ready_draw = 1'b0;
   int          record_index = 0;
   bit          stall_pending = 0;
   logic [64:0] stall_beat;
@@ -32,9 +34,8 @@ module hsd_cand_monitor
   bit          file_check = 0;
   int          file_index = 0;
 
-  initial begin
-    tready = 1'b0;
-  end
+  // Drop ready on a trailer without a register, since a registered ready would let the first trailer through
+  assign tready = ready_draw && !(trailer_hold && tlast === 1'b1);
 
   task automatic load_expected(string path);
     for (int i = 0; i < 512; i++) begin
@@ -147,7 +148,7 @@ module hsd_cand_monitor
       stall_pending <= tvalid === 1'b1 && !tready;
       stall_beat <= {tdata, tlast};
     end
-    tready <= !ready_hold && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
+    ready_draw <= !ready_hold && (ready_percent >= 100 || $urandom_range(99) < ready_percent);
   end
 
 endmodule

@@ -211,6 +211,7 @@ module hsd_tb;
       "b0":       run_b0();
       "resets":   run_resets();
       "stress":   run_stress();
+      "queue":    run_queue();
       "input":    run_input();
       "model":    run_model();
       default:    fail($sformatf("unknown test %0s", test));

@@ -316,7 +316,7 @@
   task automatic check_status(logic [7:0] ready, logic [7:0] busy, int queued, string when);
     logic [31:0] data;
     logic [31:0] expected;
-    expected = {7'd0, 1'b0, 1'b0, 5'd0, 3'(queued), busy, ready};
+    expected = {6'd0, 1'b0, 1'b0, 4'd0, 4'(queued), busy, ready};
     reg_read(REG_STATUS, data);
     data[25] = 1'b0;
     if (data !== expected) begin

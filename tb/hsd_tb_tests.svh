@@ -1385,6 +1385,98 @@
     check_perf("stress");
     check_status(8'hFF, 8'h00, 0, "stress end");
     check_pass_count("stress end");
+
+    // Share this run with the queue test, since sign-off takes at most twelve bench runs
+    run_queue();
+  endtask
+
+  // Write a PASS_START that must wait for the trailer on the port
+  task automatic hold_ninth_pass(int hold_cycles, logic [31:0] status, string when, output int trailer_index);
+    fork
+      start_pass(8'h00);
+    join_none
+    wait_cycles(hold_cycles);
+    if (u_axil.write_active) begin
+      note($sformatf("%0s: ninth PASS_START held for %0d cycles", when, hold_cycles));
+    end else begin
+      fail($sformatf("%0s: ninth PASS_START answered with eight passes queued", when));
+    end
+    reg_expect(REG_STATUS, status, {when, ": STATUS while the ninth PASS_START is held"});
+    trailer_index = u_monitor.trailer_cycles.size();
+  endtask
+
+  // Check that the held write was answered after the trailer that freed the queue
+  task automatic check_ninth_pass(int trailer_index, string when);
+    while (writes_done < writes_issued) begin
+      @(posedge clk);
+    end
+    wait_passes();
+    if (u_monitor.trailer_cycles.size() <= trailer_index) begin
+      fail($sformatf("%0s: the trailer ahead of the ninth pass was never sent", when));
+    end else if (u_axil.write_response_cycle <= u_monitor.trailer_cycles[trailer_index]) begin
+      fail($sformatf("%0s: ninth PASS_START answered in cycle %0d, its queue slot freed in cycle %0d", when,
+                     u_axil.write_response_cycle, u_monitor.trailer_cycles[trailer_index]));
+    end
+  endtask
+
+  // A pass stays queued until its trailer has left the output
+  task automatic run_queue();
+    int trailer_index;
+    int trailers_before;
+    watchdog_cycles = cycle + 20000;
+
+    // Eight empty passes behind a stopped output
+    u_monitor.ready_hold = 1;
+    bring_up();
+    next_pass_tag = 0;
+    for (int i = 0; i < 8; i++) begin
+      start_pass(8'h00);
+    end
+    note("eight empty passes written");
+    wait_cycles(20);
+    reg_expect(REG_STATUS, 32'h0008_0000, "STATUS with eight empty passes queued");
+
+    // Release the output with a ninth pass held
+    hold_ninth_pass(500, 32'h0008_0000, "empty passes", trailer_index);
+    u_monitor.ready_hold = 0;
+    check_ninth_pass(trailer_index, "empty passes");
+    check_status(8'h00, 8'h00, 0, "empty passes sent");
+    check_pass_count("empty passes sent");
+    note("empty passes checked");
+
+    // One resident tile a slice, thresholds that fill every list
+    set_noise(0, 65536);
+    program_geometry(8, 16, 3);
+    program_noise_stages(32768, 18919, 6000, 0);
+    for (int s = 0; s < SLICES; s++) begin
+      queue_tile(s, 16 * (20 + s) + 8, 8'h50 + 8'(s));
+    end
+    wait_plane_idle();
+    clear_perf();
+
+    // Take records and stop at the first trailer
+    u_monitor.trailer_hold = 1;
+    trailers_before = trailers_seen;
+    for (int s = 0; s < SLICES; s++) begin
+      start_pass(8'(1 << s));
+      if (last_pass.count != 16) begin
+        fail($sformatf("pass on slice %0d predicts %0d records, not a full list", s, last_pass.count));
+      end
+    end
+    note("eight full passes written");
+    wait_cycles(400);
+    if (m_axis_cand_tvalid !== 1'b1 || m_axis_cand_tlast !== 1'b1 || trailers_seen != trailers_before) begin
+      fail("the first trailer of the full passes is not waiting on m_axis_cand");
+    end
+    reg_expect(REG_STATUS, 32'h0008_FEFF, "STATUS with a trailer waiting and seven passes behind it");
+
+    // Release the trailers with a ninth pass held
+    hold_ninth_pass(400, 32'h0008_FEFF, "full passes", trailer_index);
+    u_monitor.trailer_hold = 0;
+    check_ninth_pass(trailer_index, "full passes");
+    check_perf("queue");
+    check_status(8'hFF, 8'h00, 0, "queue end");
+    check_pass_count("queue end");
   endtask
 
   // Plane input protocol
