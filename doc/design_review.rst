@@ -486,3 +486,26 @@ come from ``python3 model/gather_model.py``.
        ``e5fce91`` layout the hold swaps took FF hold from -2.3 to +6.2 ps
        (163 cells) with setup at SS unchanged at +17.5 ps, in a trial.
      - Release run at ``9a19b30``
+   * - 40
+     - A pass left the queue count when its trailer entered the output
+       register of ``cand_out``, so a trailer waiting there for ``tready``
+       belonged to no count. With ``tready`` held at 0, STATUS read 7 queued
+       after eight PASS_STARTs and a ninth PASS_START was answered OKAY after
+       9 cycles; with tready dropped on trailers only, STATUS read 0x0007FEFF.
+     - Medium
+     - ``cand_out`` flags a trailer in its output register, and the top adds
+       it to the count that STATUS[19:16] and the eight-pass hold read
+       (commit ``bfe4029``).
+     - Queue test (run at the end of stress, and alone as +test=queue)
+   * - 41
+     - The top ECO's second session gave guides to its 19 changed nets only.
+       The clock root nets, routed at double spacing by a non-default rule,
+       kept their wires without guides, and the router judged those wires
+       against the rails at double spacing where it had accepted them while
+       routing them: it stalled at 63 markers, all on unchanged nets, and its
+       stubborn-tiles passes on 14 threads grew past the machine's 47 GB.
+     - High
+     - Nets with a non-default rule lose their wires and keep their guides in
+       the second session, so the router lays them again with the changes,
+       on 6 threads (commit ``8cc8857``).
+     - Release run at ``8cc8857`` and later

@@ -826,3 +826,8 @@ branch coverage are 100% and 99.8% at the top and 99.6% and 99.0% in the
 slice, against 90%. From here on an RTL change needs a
 reason from a report, a review row or a failing test, and the commit that
 makes it names that reason.
+
+One change has been made since the freeze, at commit ``bfe4029``: a pass
+counts as queued until its trailer has left ``m_axis_cand`` (the queue test of
+the testbench failed before it). It touches ``cand_out`` and the top only, so
+the slice's RTL is the frozen one.
