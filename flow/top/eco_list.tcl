@@ -22,6 +22,6 @@ set eco_electrical_margin 10
 # Delay buffers on hold endpoints that repair leaves, as {load_pin buffer_cell} pairs
 set eco_hold_buffers {}
 
-# Loads to move onto an equal net nearer them, as {load_pin net} pairs
-# (moves found before routing are in moves.tcl)
+# Port gates to move onto their signals' roots, as {port signal} pairs (reconnect.tcl; moves
+# found before routing are in moves.tcl)
 set eco_reconnect {}

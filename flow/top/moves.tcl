@@ -1,16 +1,16 @@
-# Loads to move before global routing of the top, as {load_pin net} pairs
-# The port gate of m_axis_cand_tvalid (_25126_) takes the core reset from the inverter 9 um
-# away, not from the end of the buffer chain (route run 7: +302 ps on that port with placement
-# RC, tried on the global-route database, where repair had swapped the gate's inputs: there
-# the reset is on pin A, in the tree-stage database on pin B).
-# A move on the routed top costs a full detailed-routing pass (about 2.3 h), so a move found
-# before routing goes here, and the ECO list (eco_list.tcl) keeps what routing shows.
-# The port gate of s_axis_plane_tready (_25215_) takes the input register's ready from the end
-# of the skid-data enable's buffer chain, which runs from the register at x = 385 um west to
-# x = 189 um and back east to the gate at x = 550 um; it takes the register's own output net
-# instead (route run 10: -61.0 ps at SS on that port with global-route RC, the only failing
-# endpoint, where the next is +3.2 ps).
+# Port gates to move onto their signals' roots before global routing, as {port signal} pairs
+# Repair buffers a net in placement order, so a port gate beside its signal's source can take
+# the signal from the far end of a buffer chain. Found at placement and global route:
+# m_axis_cand_tvalid's gate took its reset term from the end of a chain that leaves the gate and
+# comes back, where the chain's root lies beside it (route run 7: +302 ps on that port with
+# placement RC), so its inputs move to roots that lie nearer than the chains' ends; and
+# s_axis_plane_tready's gate took the input register's ready from the end of the skid-data
+# enable's chain, which runs 200 um west and back, where the register's own output net
+# u_plane_in.accept_ready is shorter (route run 10: -61.0 ps at SS on that port with
+# global-route RC, the only failing endpoint).
+# A move on the routed top costs a full detailed-routing pass, so a move found before routing
+# goes here, and the ECO list (eco_list.tcl) keeps what routing shows.
 set route_reconnect {
-  {_25126_/B _13081_}
-  {_25215_/C u_plane_in.accept_ready}
+  {m_axis_cand_tvalid nearer}
+  {s_axis_plane_tready u_plane_in.accept_ready}
 }

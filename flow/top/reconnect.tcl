@@ -15,35 +15,70 @@ proc buffer_root {net} {
   }
 }
 
-# Apply a list of {load_pin net} pairs; return the old and new nets, whose wires must go
+# Driver instance of a net, or NULL
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+# Manhattan distance between two instances, in database units
+proc inst_distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Apply a list of {port signal} pairs to the gates that drive the ports; return the old and
+# new nets, whose wires must go
+# The port gate is the cell behind the port's output buffers. A signal given by net name moves
+# the gate's input that carries it onto that net. The signal "nearer" moves every input that
+# hangs at the end of a buffer chain onto the chain's root where the root lies nearer the gate
+# than the chain's last buffer.
 proc reconnect_loads {block fixes stage} {
   set touched {}
   foreach fix $fixes {
-    lassign $fix pin net_name
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} { error "$stage: no instance for $pin" }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} { error "$stage: no pin $pin" }
-    set new_net [$block findNet $net_name]
-    if {$new_net eq "NULL"} { error "$stage: no net $net_name" }
-    set root [[buffer_root $new_net] getName]
+    lassign $fix port signal
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "$stage: no port $port" }
+    set gate [net_driver [$bterm getNet]]
+    while {$gate ne "NULL" && [string match BUF* [[$gate getMaster] getName]]} {
+      set gate [net_driver [[$gate findITerm A] getNet]]
+    }
+    if {$gate eq "NULL"} { error "$stage: no gate drives $port" }
 
-    # Follow a pin swap: repair may have moved the signal to another input of the cell
-    if {[[buffer_root [$iterm getNet]] getName] ne $root} {
-      foreach other [$inst getITerms] {
-        if {![$other isInputSignal] || [$other getNet] eq "NULL"} continue
-        if {[[buffer_root [$other getNet]] getName] eq $root} { set iterm $other }
+    set moves {}
+    foreach iterm [$gate getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      set root [buffer_root $net]
+      if {$signal eq "nearer"} {
+        set last [net_driver $net]
+        set first [net_driver $root]
+        if {$root ne $net && $first ne "NULL" && [inst_distance $first $gate] < [inst_distance $last $gate]} {
+          lappend moves $iterm $root
+        }
+      } else {
+        set new_net [$block findNet $signal]
+        if {$new_net eq "NULL"} { error "$stage: no net $signal" }
+        if {[[buffer_root $new_net] getName] eq [$root getName] && $net ne $new_net} {
+          lappend moves $iterm $new_net
+        }
       }
     }
-    set old_net [$iterm getNet]
-    if {[[buffer_root $old_net] getName] ne $root} {
-      error "$stage: no input of [$inst getName] carries the signal of $net_name"
+    if {$signal ne "nearer" && ![llength $moves]} {
+      error "$stage: no input of [$gate getName], the gate of $port, carries the signal of $signal"
     }
-    $iterm disconnect
-    $iterm connect $new_net
-    lappend touched $old_net $new_net
-    puts "$stage: [$inst getName]/[[$iterm getMTerm] getName] moved from [$old_net getName] to $net_name"
+    if {![llength $moves]} { puts "$stage: $port: no input of [$gate getName] hangs farther than its root" }
+
+    foreach {iterm new_net} $moves {
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $new_net
+      lappend touched $old_net $new_net
+      puts "$stage: $port: [$gate getName]/[[$iterm getMTerm] getName] moved from [$old_net getName] to [$new_net getName]"
+    }
   }
   return $touched
 }
