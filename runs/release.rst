@@ -41,6 +41,15 @@ Resumed on   Cut or ended   What ran
                             session's router was killed out of memory (49 GB)
                             in its stubborn-tiles passes, so the stage left
                             no layout
+``6b2b934``  by hand        new machine, empty folder: the slice to its views
+                            and SIGNOFF PASS hsd_slice; the top from synthesis
+                            to its tree stage, stopped at global routing by a
+                            move that named a synthesized instance
+``a7dfd4e``  ended          every stage kept up to the top's tree; global
+                            route, route, the ECO in three sessions (0
+                            markers), GDS, the top's sign-off (only the
+                            electrical check's stale pending row failed) and
+                            the other steps
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -290,3 +299,58 @@ from this run's by the spread above. Leaving the call out of the top's scan
 and tree stages is the remedy the trials support; it is not in this release,
 since no whole run of the top has had it.
 
+
+Release run on a new machine (commit ``a7dfd4e``)
+-------------------------------------------------
+
+The build machine was replaced, so the run started again from a clean clone
+and an empty build folder, on commit ``8cc8857`` for the slice and
+``a7dfd4e`` for the top. The top's RTL had changed at ``bfe4029`` (a pass
+stays queued until its trailer has left ``m_axis_cand``), so the top was
+built anew from synthesis.
+
+The first start stopped at the top's global routing: ``no pin _25126_/B``.
+The moves before global routing named the port gates of
+``m_axis_cand_tvalid`` and ``s_axis_plane_tready`` by their synthesized
+names, which the RTL change had shifted. Commit ``a7dfd4e`` finds each gate
+behind its port's output buffers and moves its input by signal, and the run
+was started again on it; every earlier stage was kept.
+
+The slice rebuilt to the figures of the earlier release run, and its sign-off
+run ended in SIGNOFF PASS hsd_slice with 28 checks passed (setup +15.2 ps,
+hold +8.6 ps). Its utilization read 53.0% against 53% +/- 1 point and its 8
+chains (856 and 857 flip-flops, all on ``clk``) shifted.
+
+Stage times of the top: synthesis 17 s, floorplan 8 s, grid 226 s, hot-spot
+fixes 295 s, placement 332 s, scan 26 s, clock tree 566 s, global route
+941 s, detailed route 5,095 s, ECO 4,898 s (first session), 50 s (second)
+and 140 s (third), GDS 22 s. The top's sign-off run took about 40 minutes.
+
+======================== ========== ========== ========== ===========
+Stage                    Setup SS   Hold SS    Hold FF    Markers
+======================== ========== ========== ========== ===========
+Global route, repaired   +43.7 ps   +23.2 ps   +10.0 ps   0 overflow
+Detailed route           -7.7 ps    -11.9 ps   -42.3 ps   0
+ECO, after routing       +16.4 ps   +14.4 ps   +6.9 ps    0
+ECO, after hold swaps    +16.4 ps   +16.5 ps   +9.6 ps    0
+======================== ========== ========== ========== ===========
+
+The ECO's first session strengthened 38 corridor drivers and changed 361
+cells, routed the whole top from its guides (25,663 markers after the first
+pass, 0 at the end) and left no pin over the slew limit, so the second
+session had nothing to repair and did not route; its handling of the clock
+roots at double spacing (commit ``8cc8857``) has not yet run. The third
+session swapped 90 cells one threshold voltage slower for hold and none for
+setup. The clk register spread came from 107.6 to 42.7 ps at SS and the clk
+port registers to 16.5 ps of the mean.
+
+The top's sign-off run ended in SIGNOFF FAIL hsd_top with 28 checks passed.
+The one failing item is the electrical check's pending item: nothing fails
+under the pending row ``hsd_top:electrical`` any more, and the command asks
+for the row to be removed, which is done. Setup +16.4 ps at SS and hold
++8.6 ps at FF in every mode, routing and DRC with no error beyond a stock
+block's, LVS, IR drop 1.49% (10.43 mV) at virus power against the top's
+1.6%, power 436.5 mW. Channels (11.664 um), SLVT share (0.5%, 179 of 36,821
+cells) and scan shift through all 72 chains (the longest 944 flip-flops,
+chains 0 to 70 on ``clk`` and chain 71 on ``axil_clk``) passed on the same
+databases.

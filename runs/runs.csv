@@ -72,3 +72,6 @@ hsd_top release,route,7.0,0.0,-33.7,,0,
 hsd_top release eco 1,eco,16.0,0.0,6.6,,992,
 hsd_top release eco 2,eco,18.1,0.0,6.3,,727,
 hsd_top release eco 3,eco,17.5,0.0,-2.3,,0,
+hsd_top release a7dfd4e,global_route,43.7,0.0,10.0,0,,
+hsd_top release a7dfd4e,route,-7.7,-8.1,-42.3,,0,
+hsd_top release a7dfd4e eco,eco,16.4,0.0,9.6,,0,

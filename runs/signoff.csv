@@ -27,17 +27,17 @@ hsd_top,bench_lanes,8
 hsd_top,bench_read_to_rank_cycles,11
 hsd_top,bench_virus_window_end_ns,7744.5
 hsd_top,bench_virus_window_start_ns,5744.6
-hsd_top,cell_area_um2,5803.1
+hsd_top,cell_area_um2,5784.51
 hsd_top,core_area_um2,253311
 hsd_top,die_area_um2,253696
 hsd_top,excepted_endpoints,2874
 hsd_top,exceptions,16
 hsd_top,gather_ratio,1.0155
-hsd_top,hold_slack_ns,0.002923
+hsd_top,hold_slack_ns,0.008618
 hsd_top,max_delays_ns,11
 hsd_top,period_ns,1
-hsd_top,power_mw,436.241
-hsd_top,setup_slack_ns,0.01902
-hsd_top,synth_cells,24253
+hsd_top,power_mw,436.474
+hsd_top,setup_slack_ns,0.016415
+hsd_top,synth_cells,24237
 hsd_top,timed_endpoints,48267
-hsd_top,wire_length_um,938972
+hsd_top,wire_length_um,944065
