@@ -14,8 +14,8 @@ under a top level (`hsd_top`), 64 SRAM macros in all.
 The picture shows one slice after routing at the 53% outline (169.344 x
 146.880 um, route run 3): signal wires on M3 (green), M4 (yellow), M5 (red)
 and M6 (violet), with the four bank columns against the north (spine) edge.
-The routed top at the 53% outline is in runs/hsd_top_route.png (route run 15
-after its first ECO: the slices as outlines, the M7 corridors over the south row,
+The routed top at the 53% outline is in runs/hsd_top_route.png (the release
+run at `a7dfd4e`: the slices as outlines, the M7 corridors over the south row,
 the band along the south edge and the spine between the rows), an earlier
 placement in runs/hsd_top_place_r10.png and the corridors in
 runs/hsd_top_corridors.png. The IR maps at 1.25 times the virus power, both
@@ -35,13 +35,12 @@ slice's figures come from route run 3 and its ECO from the guides, rebuilt on
 an empty build folder of a new machine to the same figures, whose sign-off run
 with the feed points of the top's new grid (`make signoff-slice-run`, commit
 `2231803`) ends in SIGNOFF PASS with 28 checks passed (runs/slice_route.rst).
-The top's figures come from route run 15, built at commits `9597a0c` to
-`5c7a397` on that slice, with the second ECO of commit `56486be` run on its
-routed database (runs/top_route.rst, "hsd_top route 15 eco 2" in
-runs/runs.csv), and its whole sign-off run (the command of `make
-signoff-top-run`, runs/top_signoff.txt), which ends in SIGNOFF FAIL with slew
-at one pin open and the clocks check failing only to ask for its pending row
-to be removed, which is done. Bench, coverage and mutant figures of the top come
+The top's figures come from the release run on commit `a7dfd4e` (a clean
+clone and an empty build folder, `make signoff`; runs/release.rst, "Release
+run on a new machine", and "hsd_top release a7dfd4e" in runs/runs.csv). Its
+whole sign-off run ends in SIGNOFF FAIL only because the pending row of the
+electrical check no longer had anything to cover; the row is removed, and no
+sign-off run has been made since. Bench, coverage and mutant figures of the top come
 from CI, which passed on a clean clone of commit `df57da9` (9 steps, 367 s).
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
@@ -49,24 +48,24 @@ estimates.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides, every mode and corner); top +19.0 ps at SS in func and bist in the sign-off run of route run 15 after its second ECO, flat +19.0 ps (+2.1 ps after the first ECO) | sign-off; "hsd_top route 15 eco 2"; flat timing |
-| Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS, route run 3 with the ECO from the guides); top: every hold item passes at SS, TT and FF in all modes after the second ECO (+2.9 ps at FF, flat +2.9 ps at FF and +6.8 ps at SS) | sign-off; "hsd_top route 15 eco 2"; flat timing |
-| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes, route run 3); top: clk port registers 33.3 ps at SS, 22.0 at TT, 17.9 at FF, every clocks item passes after the second ECO (54.5 ps at SS after the first) | sign-off; "hsd_top route 15 eco 2" |
-| Slew, capacitance, fanout | the kit's limits (0.32 ns slew) | slice: passes; top: 1 pin over in every mode and corner after the second ECO (`wire26543/A`, 0.362 ns at SS; 22 after the first ECO); capacitance and fanout pass | sign-off |
+| Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, every mode and corner); top +16.4 ps at SS in every mode (release run, `a7dfd4e`) | sign-off; "hsd_top release a7dfd4e eco" |
+| Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS); top: every hold item passes at SS, TT and FF in all modes, +8.6 ps at FF (release run, after 90 hold swaps) | sign-off; "hsd_top release a7dfd4e eco" |
+| Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes); top: clk register spread 42.7 ps and port registers 16.5 ps of the mean at SS, every clocks item passes (release run) | sign-off; runs/release.rst |
+| Slew, capacitance, fanout | the kit's limits (0.32 ns slew) | slice: passes; top: no pin over the limit, capacitance passes (release run) | sign-off |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
-| SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells, route run 3); top 1.1% routed (399 of 36,864 cells, route run 15 after its second ECO, whose Vt swaps added 199) | scripts/check_slvt.tcl |
-| Partition utilization | 53% | 53.0% routed (route run 3) | sign-off; scripts/check_utilization.tcl |
+| SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells); top 0.5% routed (179 of 36,821 cells, release run) | scripts/check_slvt.tcl |
+| Partition utilization | 53%, within 1 point routed | 53.0% routed (release run) | sign-off; scripts/check_utilization.tcl |
 | Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
-| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (route run 15's final database after its second ECO) | scripts/check_channels.tcl |
+| Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (release run) | scripts/check_channels.tcl |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 0 router markers after routing and after the ECO, and the routing check passes (route run 15) | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% on both rails at virus power (1.86% at 1.25 times; ir check passes, route run 15 after its second ECO); before the hot-spot fixes 1.62% VSS at virus power (2.03% at 1.25 times) in the band's top rows | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% at virus power (ir check passes, release run; 1.86% at 1.25 times on route run 15); before the hot-spot fixes 1.62% VSS at virus power (2.03% at 1.25 times) in the band's top rows | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 70.0% of bank-cycles by chip enable (44.5% before); the cap within the frozen RTL is 79.0%, 75.4% with one slice loading; every bank clock runs | test=virus; specification, Power virus |
 | Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 436.2 mW with each slice at 50.12 mW (route run 15) | sign-off |
 | Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 15's final netlist) | sign-off (gatesim) |
-| Scan chains | at most 1,000 flip-flops, every chain shifts | slice 8 chains of 856 or 857 shift on the routed netlist; top 72 chains (61,513 flops, longest 944) shift on route run 15's final netlist after its second ECO | scripts/scan_shift.py |
+| Scan chains | at most 1,000 flip-flops and one clock a chain, every chain shifts | slice 8 chains of 856 or 857 on `clk`; top 72 chains (61,513 flops, longest 944; chains 0 to 70 on `clk`, 71 on `axil_clk`), all shifting on the release run's final netlists | scripts/scan_shift.py |
 | Size | about 206,000 cells, 64 SRAM macros | slice 48,745 placed cells routed (route run 3), so about 390,000 in the slices, and 35,792 at the top after its tree (route run 12); the size check passes at both levels | sign-off; "hsd_top route 12" |
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
@@ -80,43 +79,19 @@ reason from a report, a review or a failing test.
 The slice is signed off at the 53% outline: route run 3 with the ECO that
 routes every net afresh from the guides ends in SIGNOFF PASS hsd_slice with 28
 checks passed, on the feed points of the top's new grid (runs/slice_route.rst).
-The top is not signed off. Route run 15 after its second ECO (commit
-`56486be`'s ECO stage on route run 15's routed database) passes every check of
-its sign-off run but one pin's slew: every setup and hold item in every mode
-and corner (+19.0 ps setup at SS, +2.9 ps hold at FF), the clocks check with
-the clk port registers at 33.3 ps of the mean at SS (54.5 ps after the first
-ECO), routing, DRC, LVS and IR drop (1.49% against 1.6%); the clocks row is
-removed from `signoff/pending` (runs/top_route.rst, route run 15, second
-ECO).
+The top is not signed off. The release run's layout (commit `a7dfd4e`)
+passes every check of its sign-off run but the electrical check's pending
+item, which asked for its now empty row to be removed (done): setup +16.4 ps
+at SS, hold +8.6 ps at FF, no slew violation, routing, DRC, LVS and IR drop
+(1.49% against 1.6%). No sign-off run has been made since the row's removal.
 
 Open items (each in `signoff/pending` where a check fails):
 
-- Top slew: one pin over 0.32 ns in every mode and corner, `wire26543/A`
-  (0.362 ns at SS), whose BUFx24 in the spine drives 218 um, 55 um of them
-  ahead of the corridor it climbs. The ECO stage now adds a second buffer at
-  the corridor's head for such a net; no whole run has had it yet.
-- The release run of `make signoff` from a clean checkout and an empty build
-  folder is not finished, and no release 1.0 has been made
-  (runs/release.rst). The slice's stages rebuilt to the same databases and
-  views byte for byte and its sign-off passed. The top was built from
-  synthesis on the one-thread flow and routed with 0 markers. Its ECO took
-  three tries: 992 router markers (the corridor-drive step counted the
-  slices' pins; fixed in `d06f2ba`), 727 markers (routing only the changes
-  stalled in the band), then, routing the whole top again from its guides
-  (`e5fce91`), 0 markers. That layout's sign-off failed routing, drc and lvs,
-  since the ECO wrote its layout again after extraction, which drops the
-  router's patches (26,995 minimum-area and 23,678 via-enclosure markers),
-  and missed hold at FF by 2.3 ps and slew at 27 pins (0.559 ns on
-  `scan_enable_69_net`), since the ECO had judged the route stage's wires
-  (design review rows 37 to 39). Commit `9a19b30` runs the ECO in three
-  sessions, none writing after extraction, with a second repair round on
-  the new wires and hold swaps; the release run was resumed on it. Its
-  first session repeated the routed layout exactly; in its second, the
-  router read 63 markers on unchanged clock root nets (double spacing
-  against the rails), which the first session's router had left at 0, and
-  its stubborn-tiles passes on them ran out of memory (49 GB), so the ECO
-  stage left no layout and the run stopped there (runs/release.rst, ECO in
-  three sessions).
+- The release run (runs/release.rst) rebuilt both levels on a new machine
+  from an empty build folder. The ECO's second session had no slew to
+  repair, so its routing of the double-spaced clock roots with the changes
+  (`8cc8857`) has not run. Flat timing of that run, `make ir-before-top`,
+  `make handoff`, README 1.0 and the tag are still to come.
 - `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
   of the same structure; they are to become one once the release run that
   uses them has ended.
