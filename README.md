@@ -90,7 +90,9 @@ Open items (each in `signoff/pending` where a check fails):
 - The release run (runs/release.rst) rebuilt both levels on a new machine
   from an empty build folder. The ECO's second session had no slew to
   repair, so its routing of the double-spaced clock roots with the changes
-  (`8cc8857`) has not run. Flat timing of that run, `make ir-before-top`,
+  (`8cc8857`) has not run. Flat timing passed in every mode at SS and FF
+  (6 steps); 17 of its 18 steps passed, the top's sign-off failing only on
+  the removed pending row. `make ir-before-top`,
   `make handoff`, README 1.0 and the tag are still to come.
 - `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
   of the same structure; they are to become one once the release run that
