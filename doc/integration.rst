@@ -356,11 +356,15 @@ not a timed mode. In functional use tie ``test_mode`` and ``scan_enable`` to
 0. The scan shift simulation (``scripts/scan_shift.py``) shifts 96 random bits
 through every chain of the final netlists with ``test_mode``,
 ``scan_enable``, ``rst_n`` and ``axil_rst_n`` at 1, ``trst_n`` at 0 and both
-clocks from one source. On the routed netlist of route run 11 all 72 chains
-shift. Before it shifts, the script traces every chain and fails on a chain of
-more than 1,000 flip-flops, or on one whose flip-flops trace back through
-buffers, inverters and clock gates to more than one clock port. These two
-checks have not yet run on a final netlist.
+clocks from one source. Before it shifts, the script traces every chain and
+fails on a chain of more than 1,000 flip-flops, or on one whose flip-flops
+trace back through buffers, inverters and clock gates to more than one clock
+port. On the final netlists of the release run (commit ``a7dfd4e``) both
+levels pass all three checks. The slice has 8 chains of 856 or 857
+flip-flops, all on ``clk``. The top has 72 chains with 61,513 flip-flops in
+all, the slices' included: the longest holds 944, chains 0 to 70 are on
+``clk`` and chain 71 (83 flip-flops) is on ``axil_clk``. Every chain of both
+levels shifts.
 
 TAP
 ~~~
@@ -495,15 +499,13 @@ clocked figure because every bank clock runs (design review, rows 14 and
 28). The die power of the specification's first sheet, its current per
 bump and the current per bump given above are estimates as well.
 
-The open items at the top, from route run 11, are these:
+The open items at the top, from the release run at commit ``a7dfd4e``, are
+these:
 
-* Detailed routing leaves 133 violations in the lower band and over the south
-  row. The deck's DRC and LVS have not been run on that layout.
-* Hold misses by 59.0 ps at FF from the slices of column 3 to the spine
-  registers above them, and by 5.4 ps at the AXI4-Lite outputs. The hold round
-  of its ECO stage had not ended when the records were written.
-* Route run 11 has had no whole sign-off run, IR map or flat timing run. Flat
-  timing was last run on route run 10's sign-off data, where it failed.
+* Its sign-off run passes every check but the electrical check's pending
+  item, which found nothing left under its pending row and asked for the row's
+  removal. The row is removed; no sign-off run of the top has been made since.
+* The pending row ``virus`` stands, for the bank accesses described above.
 
 Figures to meet
 ---------------

@@ -828,6 +828,5 @@ reason from a report, a review row or a failing test, and the commit that
 makes it names that reason.
 
 One change has been made since the freeze, at commit ``bfe4029``: a pass
-counts as queued until its trailer has left ``m_axis_cand`` (the queue test of
-the testbench failed before it). It touches ``cand_out`` and the top only, so
-the slice's RTL is the frozen one.
+counts as queued until its trailer has left ``m_axis_cand``. It touches
+``cand_out`` and the top only, so the slice's RTL is the frozen one.

@@ -354,3 +354,12 @@ block's, LVS, IR drop 1.49% (10.43 mV) at virus power against the top's
 cells) and scan shift through all 72 chains (the longest 944 flip-flops,
 chains 0 to 70 on ``clk`` and chain 71 on ``axil_clk``) passed on the same
 databases.
+
+On the RTL at ``a7dfd4e``, the top's sign-off run passed its bench (12 runs),
+gate-level simulation (the 12 runs from four initial states on the
+synthesized and the final netlist), coverage (100% of lines, 99.8% of
+branches, against 90%) and mutants (29 of 30 caught, 20 of 20 on control
+logic). The slice's sign-off run passed the same checks: coverage 99.6% of
+lines and 99.0% of branches, mutants 29 of 30 and 19 of 20 on control logic.
+The IR map of the top at 1.25 times the virus power (runs/hsd_top_ir.png)
+comes from this sign-off run's voltages: 1.86% on both rails.

@@ -24,7 +24,8 @@ slice's 1.0%; the slice has no hot-spot fix, so this is its map before and
 after) and, for the top, runs/hsd_top_ir_before.png before the hot-spot
 fixes (2.03% VSS at a corridor foot in the band's top rows, against the
 top's 2.0%) and runs/hsd_top_ir.png after them (1.86% on both rails, at the
-middle points of two slices), both on route run 15 after its second ECO.
+middle points of two slices), the first on route run 15 after its second ECO
+and the second on the release run at `a7dfd4e`.
 Timing of every mode and corner from the sign-off runs is in
 runs/hsd_slice_timing.txt and runs/hsd_top_timing.txt.
 
@@ -40,8 +41,10 @@ clone and an empty build folder, `make signoff`; runs/release.rst, "Release
 run on a new machine", and "hsd_top release a7dfd4e" in runs/runs.csv). Its
 whole sign-off run ends in SIGNOFF FAIL only because the pending row of the
 electrical check no longer had anything to cover; the row is removed, and no
-sign-off run has been made since. Bench, coverage and mutant figures of the top come
-from CI, which passed on a clean clone of commit `df57da9` (9 steps, 367 s).
+sign-off run has been made since. The top's bench, gate-level simulation,
+coverage and mutant figures come from that sign-off run, on the RTL now in the
+tree and its final netlist; the slice's come from its sign-off run in the same
+release run (SIGNOFF PASS hsd_slice, 28 checks passed).
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
 estimates.
@@ -52,23 +55,23 @@ estimates.
 | Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS); top: every hold item passes at SS, TT and FF in all modes, +8.6 ps at FF (release run, after 90 hold swaps) | sign-off; "hsd_top release a7dfd4e eco" |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes); top: clk register spread 42.7 ps and port registers 16.5 ps of the mean at SS, every clocks item passes (release run) | sign-off; runs/release.rst |
 | Slew, capacitance, fanout | the kit's limits (0.32 ns slew) | slice: passes; top: no pin over the limit, capacitance passes (release run) | sign-off |
-| Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: early run on its global-route database) | sign-off, CI |
+| Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: release run) | sign-off, CI |
 | SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells); top 0.5% routed (179 of 36,821 cells, release run) | scripts/check_slvt.tcl |
 | Partition utilization | 53%, within 1 point routed | 53.0% routed (release run) | sign-off; scripts/check_utilization.tcl |
 | Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (release run) | scripts/check_channels.tcl |
-| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, M7 over the south row only in the corridors, 0 router markers after routing and after the ECO, and the routing check passes (route run 15) | runs/slice_route.rst; runs/top_route.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% at virus power (ir check passes, release run; 1.86% at 1.25 times on route run 15); before the hot-spot fixes 1.62% VSS at virus power (2.03% at 1.25 times) in the band's top rows | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
+| Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, no net above M7, 0 router markers after routing and after the ECO, and the routing check passes (release run) | runs/slice_route.rst; runs/release.rst |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% at virus power (ir check passes, release run; 1.86% at 1.25 times, runs/hsd_top_ir.png); before the hot-spot fixes 1.62% VSS at virus power (2.03% at 1.25 times) in the band's top rows | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
 | Power virus bank accesses | every bank every cycle | 70.0% of bank-cycles by chip enable (44.5% before); the cap within the frozen RTL is 79.0%, 75.4% with one slice loading; every bank clock runs | test=virus; specification, Power virus |
-| Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 436.2 mW with each slice at 50.12 mW (route run 15) | sign-off |
-| Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, at both levels (top: route run 15's final netlist) | sign-off (gatesim) |
+| Power on test=virus | none set | slice 50.1 mW on a gathering slice, 22.7 mW of it in the banks (route run 3); die 436.5 mW with each slice at 50.12 mW (release run) | sign-off |
+| Memory BIST | passes in simulation on the final netlist | gate-level simulation passes every run, BIST included, from four initial states, on the synthesized and final netlists of both levels (release run: top at `a7dfd4e`, slice) | sign-off (gatesim) |
 | Scan chains | at most 1,000 flip-flops and one clock a chain, every chain shifts | slice 8 chains of 856 or 857 on `clk`; top 72 chains (61,513 flops, longest 944; chains 0 to 70 on `clk`, 71 on `axil_clk`), all shifting on the release run's final netlists | scripts/scan_shift.py |
-| Size | about 206,000 cells, 64 SRAM macros | slice 48,745 placed cells routed (route run 3), so about 390,000 in the slices, and 35,792 at the top after its tree (route run 12); the size check passes at both levels | sign-off; "hsd_top route 12" |
-| Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20; slice 29 of 30 and 19 of 20 | CI; sign-off |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches; slice 99.6% and 99.0% | CI; sign-off |
+| Size | about 206,000 cells, 64 SRAM macros | slice 48,745 placed cells routed (route run 3), so about 390,000 in the slices, and 36,821 placed at the top routed (release run); the size check passes at both levels (top: 22,471 cells, buffers, ties and the slices aside) | sign-off; "hsd_top release a7dfd4e" |
+| Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20 (release run); slice 29 of 30 and 19 of 20 | sign-off; CI |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches (release run); slice 99.6% and 99.0% | sign-off; CI |
 
 ## Status
 
