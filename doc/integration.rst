@@ -64,7 +64,7 @@ clk, rst_n, axil_clk, axil_rst_n            4     0.432      694.764 to 696.060
 =========================================== ===== ========== ===================
 
 The positions are pin centres from the die's south-west corner, as the top's
-floorplan of route run 12 placed them. Each pin stands on the M5 track nearest
+floorplan places them (the version 1.0 layout). Each pin stands on the M5 track nearest
 its place that keeps 0.1 um from every M5 strap pair of the grid, so the
 plane input keeps its 1.392 um pitch only between strap pairs, and the other
 interfaces run on from clear track to clear track. Read the exact positions
@@ -117,20 +117,21 @@ path between ``tck`` and ``clk`` to one ``clk`` period without a hold check.
 
 The top builds its own clock trees, so each clock reaches its port registers
 some time after its pin. The port budgets count from that arrival (section
-Port timing), and the logic outside must be clocked to match it. Route run 11
-gave, with the router's extraction:
+Port timing), and the logic outside must be clocked to match it. The
+sign-off run of version 1.0 (commit ``22c6144``) gives, on the extracted
+layout, in the func and bist modes:
 
 ========= =============== =============== ==================================
 Clock     Insertion at SS Insertion at FF Worst port register from the
                                           mean, SS and FF
 ========= =============== =============== ==================================
-clk       781.8 ps        511.1 ps        26.4 and 23.8 ps
-axil_clk  707.4 ps        445.2 ps        3.2 and 3.0 ps
-tck       196.6 ps        132.2 ps        79.4 and 44.7 ps
+clk       893.4 ps        583.9 ps        16.5 and 13.6 ps
+axil_clk  792.9 ps        506.0 ps        6.1 and 5.4 ps
+tck       190.1 ps        122.4 ps        63.5 and 33.0 ps
 ========= =============== =============== ==================================
 
-The insertion delay is the mean from the pin over the top's own registers.
-These figures will change with the 53% outline.
+The insertion delay is the mean arrival from the pin at the clock's port
+registers (593 for ``clk``, 80 for ``axil_clk`` and 92 for ``tck`` in func).
 
 Resets
 ------
@@ -250,9 +251,9 @@ slices' keep-out. That pair is the top's hot-spot fix: the grid stage
 (``flow/top/pdn.tcl``) builds the regular grid and the hot-spot stage
 (``flow/top/hotspot.tcl``) the grid with the pair, and writes the shapes that
 it adds to ``hotspot_shapes.txt``, so that ``make ir-before-top`` can map the
-final layout without them (2.03% VSS at 1.25 times the virus power in the
-band's top rows, against 1.81% with the pair, route run 15 after its second
-ECO). The sign-off
+final layout without them (on the version 1.0 layout: 2.16% VSS at 1.25
+times the virus power in the band's top rows under column 3, against 1.82%
+there with the pair). The sign-off
 IR check draws a slice's current from the middle of each of its M6 supply
 pins, and without a V6 there the top's drop at a slice read 2.02%.
 
@@ -277,8 +278,9 @@ Place the chip's supply bumps on these pads. The flow stops when a bump finds
 no strap of its net under its pad. ``flow/top/bumps.tcl`` then writes the top's
 sign-off sources from the pads, three feed points along each pad pin.
 
-At 1.25 times route run 10's die power on test=virus (371.7 mW) and 0.7 V, the
-die draws about 0.66 A, about 14 mA for each of the 49 VDD bumps (estimate).
+At 1.25 times the die power on test=virus of the version 1.0 sign-off run
+(436.5 mW) and 0.7 V, the die draws about 0.78 A, about 16 mA for each of the
+49 VDD bumps (estimate).
 
 IR drop budget
 --------------
@@ -300,18 +302,20 @@ which is the less well fed of the two rows. Those points are written from the to
 (``make power-sources``), so they too follow the 53% outline once the top's
 grid is rebuilt.
 
-======= ============================ =============== ============== ===========
-Level   Run                          VDD             VSS            Result
-======= ============================ =============== ============== ===========
-Slice   The slice's sign-off run     0.67% (4.72 mV) 0.56%          Pass
-Top     Route run 10's sign-off run  57.77% worst,   2.02%, inside  Fail
-                                     0.45% average   ``u_slice_2``
-======= ============================ =============== ============== ===========
+======= ================= ==================== ==================== ======
+Level   Run               VDD at virus power   VSS at virus power   Result
+======= ================= ==================== ==================== ======
+Slice   Release sign-off  0.55% (3.82 mV)      0.72% (5.01 mV)      Pass
+Top     Release sign-off  1.49% (10.4 mV),     1.49% (10.4 mV),     Pass
+                          in ``u_slice_5``     in ``u_slice_1``
+======= ================= ==================== ==================== ======
 
-Both runs are on the previous outline. The top's worst VDD drop lay on the
-band's top rail, which had no via to the grid. Route run 11 adds those vias
-(and those of the spine's lowest rail) and has not yet been judged by an IR
-run.
+Both are from the sign-off runs of version 1.0 (commit ``22c6144``), against
+0.8% for the slice and 1.6% for the top. At 1.25 times the virus power the
+two worst drops come to 0.89% and 1.86% on VSS, 2.75% added together against
+the specification's 3%, though they do not lie at the same place. The top's
+worst points are the middle points of two slices, where the top's V6 arrays
+land on the slice's M6 pins.
 
 Test access
 -----------
@@ -499,13 +503,9 @@ clocked figure because every bank clock runs (design review, rows 14 and
 28). The die power of the specification's first sheet, its current per
 bump and the current per bump given above are estimates as well.
 
-The open items at the top, from the release run at commit ``a7dfd4e``, are
-these:
-
-* Its sign-off run passes every check but the electrical check's pending
-  item, which found nothing left under its pending row and asked for the row's
-  removal. The row is removed; no sign-off run of the top has been made since.
-* The pending row ``virus`` stands, for the bank accesses described above.
+Both levels of version 1.0 (commit ``22c6144``) end their sign-off runs in
+SIGNOFF PASS, with the release bars too. The one open row is the project's
+own ``virus`` row, for the bank accesses described above.
 
 Figures to meet
 ---------------

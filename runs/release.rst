@@ -50,6 +50,12 @@ Resumed on   Cut or ended   What ran
                             markers), GDS, the top's sign-off (only the
                             electrical check's stale pending row failed) and
                             the other steps
+``22c6144``  ended          every stage of both levels kept; both sign-off
+                            runs (SIGNOFF PASS at both levels), flat timing
+                            and the project's scripts reran: 18 of 18 steps
+                            passed. Then ``make handoff``, ``make
+                            ir-before-top`` and the sign-off command with its
+                            release bars at both levels (SIGNOFF PASS)
 ============ ============= ===================================================
 
 The slice's stages rebuilt to the working build's databases and views byte
@@ -363,3 +369,104 @@ logic). The slice's sign-off run passed the same checks: coverage 99.6% of
 lines and 99.0% of branches, mutants 29 of 30 and 19 of 20 on control logic.
 The IR map of the top at 1.25 times the virus power (runs/hsd_top_ir.png)
 comes from this sign-off run's voltages: 1.86% on both rails.
+
+
+Release 1.0 (commit ``22c6144``)
+--------------------------------
+
+Between ``a7dfd4e``, on which the top was built, and ``22c6144`` only the
+documents, the run records and ``signoff/pending`` (the electrical row
+removed) changed. ``make signoff`` on ``22c6144``, in the same build folder,
+therefore kept every stage of both levels by its content stamp and reran only
+the steps whose stamp holds ``signoff/pending``: both sign-off runs, the
+own scripts and flat timing. Its last lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS hsd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hsd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff: every level and script passed
+
+All 18 steps passed: both builds, both sign-off runs, utilization, SLVT share
+at both levels, channels, scan shift at both levels, the four-state
+simulation, flat timing in the six mode and corner steps and the own checks on
+their bad inputs. The top's sign-off run took 42 minutes at 10 jobs.
+``record`` is not applicable because the run wrote its 22 figures to
+runs/signoff.csv, where they equal those of the run on ``a7dfd4e``.
+
+The sign-off command was then run with its release bars on the same
+databases and commit, one run a level in an output folder of its own
+(``signoff run signoff/NAME.toml --release``, 5 jobs for the slice and 10
+for the top, side by side; 45 minutes for the top). With the release bars the
+record check compares the figures with runs/signoff.csv instead of writing
+them, and both runs end in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS hsd_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hsd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+runs/release_signoff.txt holds both runs' check lines. The not-applicable
+checks: ``frozen`` (no frozen layers are declared),
+``antenna`` (the kit has no antenna rules), ``rebuilt`` (no view is
+committed), ``faults`` (no project fault is listed) and, at the slice,
+``levels`` (it holds no partition).
+
+Timing in every mode and corner at both levels, with the worst path of each,
+is in runs/hsd_slice_timing.txt and runs/hsd_top_timing.txt (written from the
+two reports by ``scripts/timing_table.py``). Flat timing of the top with all
+eight slices' netlists and parasitics (``scripts/flat_timing.tcl``, one run a
+mode and corner):
+
+=====  ======  ==========  =========  ===========================================================
+Mode   Corner  Setup (ps)  Hold (ps)  Worst hold path
+=====  ======  ==========  =========  ===========================================================
+func   SS      +16.4       +1.8       ``s_axis_plane_tdata[0]`` to ``u_plane_in`` skid register
+func   FF      +275.2      +4.7       ``s_axis_plane_tdata[36]`` to ``u_plane_in`` skid register
+bist   SS      +16.4       +1.8       as func
+bist   FF      +275.2      +4.7       as func
+shift  SS      +1636.2     +3.8       ``s_axis_plane_tdata[0]`` to ``u_plane_in`` skid register
+shift  FF      +1797.5     +5.3       ``s_axis_plane_tdata[36]`` to ``u_plane_in`` skid register
+=====  ======  ==========  =========  ===========================================================
+
+The worst setup path flat is the top's own (``u_slice_merge`` node 0 to node
+4 at SS, ``s_axis_plane_tdata[232]`` into ``u_plane_in`` at FF), as in the
+sign-off run. Every driver is annotated and every endpoint constrained. The
+worst hold is at the plane input's skid registers. At FF it is 3.9 ps below
+the sign-off run's figure for the same port (+8.6 ps). The clock reference
+of the port budget lands 4.0 ps earlier in the flat path (at a register of
+``u_slice_5``, 544.7 ps) than in the sign-off run's (at
+``u_plane_in.head_data[22]_reg``, 548.7 ps), which accounts for the
+difference; both pass.
+
+IR maps at 1.25 times the virus power (the sign-off drop times 1.25; static
+drop is linear in current):
+
+================= ======== =========== ================================================
+Map               Rail     Worst drop  Where, and what stands there
+================= ======== =========== ================================================
+Slice             VSS      0.89%       (50.6, 124.2) um, at logic cell ``_1189_``
+                  VDD      0.68%       (65.3, 140.7) um, at clock leaf buffer
+                                       ``clkbuf_leaf_195_clk``; the slice has no
+                                       hot-spot fix, so this map is before and
+                                       after (runs/hsd_slice_ir.png)
+Top before the    VSS      2.16%       (441.7, 47.8) um, the band's top rows under
+hot-spot fixes    VDD      1.87%       column 3: band logic (``u_base_3``) and the
+                                       band's clock leaf buffers
+Top after them    VSS      1.86%       (265.7, 123.1) um in ``u_slice_1`` and
+                  VDD      1.86%       (265.7, 282.6) um in ``u_slice_5``, the
+                                       middle points of two slices
+================= ======== =========== ================================================
+
+The map before the fixes comes from ``make ir-before-top`` on the release
+layout: the final database less the 655 supply shapes of the hot-spot fixes,
+with the 127 regular straps put back, through the sign-off command's power
+and IR checks alone. Its VSS drop at virus power is 1.73%, over the top's
+1.6%, which the fixes bring to 1.49%.
+
+``make handoff`` built all 27 views of both levels from the release
+databases into ``build/handoff`` with its manifest (13.5 minutes), and read
+every SDC back with the hand-off netlist, parasitics and Liberty at each
+corner: top setup +16.4 ps at SS and hold +8.5 ps at FF; slice setup
++15.3 ps at SS and hold +8.6 ps at FF. The views that rest on the bank's
+typical-only view are marked as estimates in the manifest.

@@ -9,42 +9,39 @@ AXI4-Stream output. It is built in ASAP7 for a 1.0 GHz core clock as eight
 identical slice partitions (`hsd_slice`, each with eight 256x64 SRAM banks)
 under a top level (`hsd_top`), 64 SRAM macros in all.
 
-![Slice after routing](runs/hsd_slice_route.png)
+Version 1.0 is commit `22c6144`, tagged `v1.0`: the release run built both
+levels from a clean clone and an empty build folder with `make signoff`, and
+on that commit both sign-off runs end in SIGNOFF PASS and every project
+script passes (runs/release.rst, "Release 1.0").
 
-The picture shows one slice after routing at the 53% outline (169.344 x
-146.880 um, route run 3): signal wires on M3 (green), M4 (yellow), M5 (red)
-and M6 (violet), with the four bank columns against the north (spine) edge.
-The routed top at the 53% outline is in runs/hsd_top_route.png (the release
-run at `a7dfd4e`: the slices as outlines, the M7 corridors over the south row,
-the band along the south edge and the spine between the rows), an earlier
-placement in runs/hsd_top_place_r10.png and the corridors in
-runs/hsd_top_corridors.png. The IR maps at 1.25 times the virus power, both
-rails each, are runs/hsd_slice_ir.png (0.68% VDD and 0.89% VSS against the
-slice's 1.0%; the slice has no hot-spot fix, so this is its map before and
-after) and, for the top, runs/hsd_top_ir_before.png before the hot-spot
-fixes (2.03% VSS at a corridor foot in the band's top rows, against the
+![Top after routing](runs/hsd_top_route.png)
+
+The picture shows the routed top of the release run (712.368 x 356.130 um):
+the eight slices as outlines in two rows, the spine between the rows, the
+band along the south edge and the M7 corridors (blue) over the south row of
+slices. One slice after routing is in runs/hsd_slice_route.png (169.344 x
+146.880 um: signal wires on M3 to M6, the four bank columns against the north
+edge), an earlier placement of the top in runs/hsd_top_place_r10.png and the
+corridors in runs/hsd_top_corridors.png. The IR maps at 1.25 times the virus
+power, both rails each, are runs/hsd_slice_ir.png (0.68% VDD and 0.89% VSS
+against the slice's 1.0%; the slice has no hot-spot fix, so this is its map
+before and after) and, for the top, runs/hsd_top_ir_before.png before the
+hot-spot fixes (2.16% VSS in the band's top rows under column 3, against the
 top's 2.0%) and runs/hsd_top_ir.png after them (1.86% on both rails, at the
-middle points of two slices), the first on route run 15 after its second ECO
-and the second on the release run at `a7dfd4e`.
+middle points of two slices), both from the release layout.
 Timing of every mode and corner from the sign-off runs is in
 runs/hsd_slice_timing.txt and runs/hsd_top_timing.txt.
 
 ## Targets and results
 
-Both levels are built at the specification's 53% partition utilization. The
-slice's figures come from route run 3 and its ECO from the guides, rebuilt on
-an empty build folder of a new machine to the same figures, whose sign-off run
-with the feed points of the top's new grid (`make signoff-slice-run`, commit
-`2231803`) ends in SIGNOFF PASS with 28 checks passed (runs/slice_route.rst).
-The top's figures come from the release run on commit `a7dfd4e` (a clean
-clone and an empty build folder, `make signoff`; runs/release.rst, "Release
-run on a new machine", and "hsd_top release a7dfd4e" in runs/runs.csv). Its
-whole sign-off run ends in SIGNOFF FAIL only because the pending row of the
-electrical check no longer had anything to cover; the row is removed, and no
-sign-off run has been made since. The top's bench, gate-level simulation,
-coverage and mutant figures come from that sign-off run, on the RTL now in the
-tree and its final netlist; the slice's come from its sign-off run in the same
-release run (SIGNOFF PASS hsd_slice, 28 checks passed).
+Both levels are built at the specification's 53% partition utilization.
+Every figure below comes from the release run unless a run is named: the
+layouts built on commits `8cc8857` (slice) and `a7dfd4e` (top), and `make
+signoff` on commit `22c6144`, which kept every stage of both levels by its
+content stamp and ran both sign-off runs, flat timing and the project's
+scripts (runs/release.rst; "hsd_top release a7dfd4e" in runs/runs.csv). The
+bench, gate-level, coverage and mutant figures are those of the two sign-off
+runs, on the RTL now in the tree and its final netlists.
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
 path through a bank rests on its typical-only view, so those figures are
 estimates.
@@ -73,33 +70,43 @@ estimates.
 | Testbench mutants | 26 of 30 and 14 of 20 | top 29 of 30 and 20 of 20 (release run); slice 29 of 30 and 19 of 20 | sign-off; CI |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches (release run); slice 99.6% and 99.0% | sign-off; CI |
 
+## IR drop maps
+
+At 1.25 times the virus power (the sign-off drop times 1.25), both rails,
+from the release layouts. The slice has no hot-spot fix, so its map is the
+same before and after (0.89% VSS, 0.68% VDD). The top before its hot-spot
+fixes (2.16% VSS in the band's top rows under column 3) and after them
+(1.86% on both rails, at the middle points of two slices):
+
+![Slice IR drop](runs/hsd_slice_ir.png)
+![Top IR drop before the hot-spot fixes](runs/hsd_top_ir_before.png)
+![Top IR drop after the hot-spot fixes](runs/hsd_top_ir.png)
+
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `2ccbf3d`
-(specification, section RTL freeze): from here on an RTL change needs a
-reason from a report, a review or a failing test.
+The design is signed off at version 1.0 (commit `22c6144`): both levels end
+in SIGNOFF PASS, with 28 checks passed at the slice and 29 at the top, and
+every project script passes (runs/release.rst, "Release 1.0"). With the
+release bars (`signoff run ... --release`) on the same databases both end in
+SIGNOFF PASS as well: 29 checks passed at the slice and 30 at the top, the
+figures within the record of runs/signoff.csv. The RTL is frozen at commit `2ccbf3d` and has changed
+once since, at `bfe4029` (specification, section RTL freeze): an RTL change
+needs a reason from a report, a review or a failing test.
 
-The slice is signed off at the 53% outline: route run 3 with the ECO that
-routes every net afresh from the guides ends in SIGNOFF PASS hsd_slice with 28
-checks passed, on the feed points of the top's new grid (runs/slice_route.rst).
-The top is not signed off. The release run's layout (commit `a7dfd4e`)
-passes every check of its sign-off run but the electrical check's pending
-item, which asked for its now empty row to be removed (done): setup +16.4 ps
-at SS, hold +8.6 ps at FF, no slew violation, routing, DRC, LVS and IR drop
-(1.49% against 1.6%). No sign-off run has been made since the row's removal.
+Open rows and weaknesses. `signoff/pending` holds one row, `virus`, which is
+the project's own: no check of the sign-off command fails under it.
 
-Open items (each in `signoff/pending` where a check fails):
-
-- The release run (runs/release.rst) rebuilt both levels on a new machine
-  from an empty build folder. The ECO's second session had no slew to
-  repair, so its routing of the double-spaced clock roots with the changes
-  (`8cc8857`) has not run. Flat timing passed in every mode at SS and FF
-  (6 steps); 17 of its 18 steps passed, the top's sign-off failing only on
-  the removed pending row. `make ir-before-top`,
-  `make handoff`, README 1.0 and the tag are still to come.
+- The power virus reaches 70.0% of bank-cycles by chip enable, not every
+  bank in every cycle. No workload can pass 79.0% within the frozen RTL
+  (specification, section Power virus), and the banks' Liberty charges every
+  clock edge, so bank power counts every bank as accessed.
+- The ECO's second session had no slew to repair in the release run, so its
+  routing of the double-spaced clock roots with the changes (`8cc8857`) has
+  not run.
 - `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
-  of the same structure; they are to become one once the release run that
-  uses them has ended.
+  of the same structure. Version 1.0's layout was built with them as they
+  stand; making them one changes the ECO stage's input, so the next build
+  of the top reruns its ECO.
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
   scan and tree stages call, tries nets of equal length in the order in
   which they lie in memory, so on one placed database and one thread the
@@ -115,20 +122,16 @@ Open items (each in `signoff/pending` where a check fails):
   with ideal input transitions and its view sets no limit on its pins. It
   needs a repeater in the spine and an input transition in the slice's SDC
   (design review row 36).
-- Hot-spot work: the top's fixes (the band's own M6 pair) are now a stage of
+- Hot-spot work: the top's fixes (the band's own M6 pair) are a stage of
   their own after the grid stage, and `make ir-before-top` maps the final
-  layout less their shapes (route run 15 after its second ECO: 2.03% VSS at
-  1.25 times in the band's top rows before, 1.81% there after). The slice has
+  layout less their shapes: 1.73% VSS at virus power before (2.16% at 1.25
+  times, in the band's top rows under column 3), 1.49% after. The slice has
   no hot-spot stage: its drop stays within its share (0.89% at 1.25 times
   against 1.0%), and straps over the bank block would take the M5 and M6
   tracks that the crossbar needs.
-- The power virus reaches 70.0% of bank-cycles by chip enable. No workload
-  can pass 79.0% within the frozen RTL (specification, section Power virus),
-  and the banks' Liberty charges every clock edge, so bank power counts every
-  bank as accessed.
 - The flow scripts that both levels run are shared under `flow/common`; the
   slice rebuilt from synthesis on them reproduces route run 3 and its SIGNOFF
-  PASS, and route run 15 of the top ran on them. The top's tree stage and
+  PASS, and the release run built the top on them. The top's tree stage and
   its ECO share their clock-tree procedures (flow/top/clock_tree.tcl);
   `duplicates` still pairs their two tap-balancing loops by shape, since the
   tree stage estimates parasitics in each round and the ECO keeps the routed
@@ -136,11 +139,10 @@ Open items (each in `signoff/pending` where a check fails):
 - `make SLICE_VIEWS=provisional global-route-top` stops at the floorplan
   (a scan corridor overlaps its column corridor on the provisional outline),
   so the top can be built only on the slice's own views.
-- `make handoff` builds every view into `build/handoff` with a manifest; it
-  built all 27 views of both levels from the rebuilt slice and route run 15's
-  databases and read them back, but not from a release run, and no release
-  1.0 has been made. The
-  top's own Liberty is the plain model without OCV in its check arcs.
+- `make handoff` builds all 27 views of both levels from the release
+  databases into `build/handoff` with a manifest and reads every SDC back
+  (runs/release.rst). The top's own Liberty is the plain model without OCV in
+  its check arcs.
 - The slice is about twice the plan's 24,000 cells, and the chip about
   425,000 cells against about 206,000 (specification, section Size).
 - Surviving mutants. Top: the ranker's handling of two insertions in
@@ -152,7 +154,11 @@ Open items (each in `signoff/pending` where a check fails):
 - CAPS reads its lane count from a constant in the top's register block,
   which must follow any change of the slice's LANES default.
 - The flow's repair stages leave `bist_en` under a false path, so the ECO
-  stage repairs its shift-mode hold. The slice's DRC check samples windows.
+  stage repairs its shift-mode hold.
+- The DRC check runs the deck on sampled windows: 51 of the slice's 255 and
+  519 of the top's 2,592. Markers of the rules that the kit's stock blocks
+  break too are counted but not judged (17,632 at the slice, 720,753 at the
+  top).
 - Icarus cannot compile the crossbar's variable index on the outer
   dimension of a packed array, so the four-state simulation
   (`scripts/four_state.py`) runs the top's RTL with the slice as Yosys
