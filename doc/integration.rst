@@ -452,8 +452,8 @@ Scan      32 chain ends that run straight to a top     7.7 um  120    156.3 to 1
           port, with a 1 um margin each side
 ========= ============================================ ======= ====== ==================
 
-The positions are those of route run 11. The floorplan scripts place the
-corridors again over the pins for the 53% outline.
+The positions are those of the version 1.0 floorplan, where the floorplan
+scripts place the corridors over the slice's pins.
 
 The top routes against a routing view of the abstract
 (``flow/top/routing_view.py``), in which every M2 to M6 obstruction is clipped
