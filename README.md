@@ -58,7 +58,7 @@ estimates.
 | Outline (die area goals) | slice at most 24,993 um2, top at most 260,000 um2 | slice 24,873 um2 (169.344 x 146.880 um); top 253,696 um2 (712.368 x 356.130 um) | sign-off goals; floorplan |
 | Channels between partitions | at most 12 um | 11.664 um, spine 11.880 um (release run) | scripts/check_channels.tcl |
 | Signal layers | M1-M6 slice, M1-M7 top | slice M2-M6, nothing above M6; top M2-M7, no net above M7, 0 router markers after routing and after the ECO, and the routing check passes (release run) | runs/slice_route.rst; runs/release.rst |
-| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes, route run 3); top 1.49% at virus power (ir check passes, release run; 1.86% at 1.25 times, runs/hsd_top_ir.png); before the hot-spot fixes 1.62% VSS at virus power (2.03% at 1.25 times) in the band's top rows | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
+| Static IR drop at 1.25 x virus power | 3% per rail, both levels (0.8% for the slice and 1.6% for the top at virus power) | slice 0.72% VSS and 0.55% VDD at virus power (0.89% and 0.68% at 1.25 times; ir check passes); top 1.49% at virus power (ir check passes, release run; 1.86% at 1.25 times, runs/hsd_top_ir.png); before the hot-spot fixes 1.73% VSS at virus power (2.16% at 1.25 times) in the band's top rows (`make ir-before-top` on the release layout) | sign-off; runs/hsd_slice_ir.png, runs/hsd_top_ir_before.png, runs/hsd_top_ir.png |
 | Last bank read to ranked entry | at most 12 cycles | 11 cycles | test=latency |
 | Sustained gather rate | at most 1.5 x 16/lanes | 2.031 cycles at 8 lanes (ratio 1.016) | test=workload |
 | Input-bound rate with loading | at most 3.0 cycles per candidate | 2.988 | test=workload |
