@@ -149,7 +149,7 @@ $(FLAT_RUNS): signoff-flat-%: signoff-slice-run signoff-top-run | $(CHECK_KIT_LI
 
 # Each of these scripts on the inputs that it must fail
 BAD_INPUTS := scan_broken_chain scan_stuck_enable scan_long_chain scan_mixed_clock four_state_x flat_timing_tight \
-  flat_timing_open handoff_unlisted
+  flat_timing_open flat_timing_slew handoff_unlisted
 BAD_scan_broken_chain = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_broken_chain/netlist.v \
   --order scan_pair=tests/cases/scan_broken_chain/scan_chains.txt --clock clk --work $(CHECKS)/scan_broken_chain
 BAD_scan_stuck_enable = $(SCAN_SHIFT) --top scan_pair --netlist tests/cases/scan_stuck_enable/netlist.v \
@@ -167,6 +167,9 @@ BAD_flat_timing_tight = $(call FLAT_TIMING,func,SS,FLAT_TOP=tiny_top FLAT_BLOCK=
 BAD_flat_timing_open = $(call FLAT_TIMING,func,SS,FLAT_TOP=tiny_top FLAT_BLOCK=tiny_block \
   FLAT_SDC=tests/cases/flat_timing_open/func.sdc FLAT_TOP_OUT=tests/cases/flat_timing_open/top \
   FLAT_BLOCK_OUT=tests/cases/flat_timing_tight/block FLAT_REPORTS=$(CHECKS)/flat_timing_open)
+BAD_flat_timing_slew = $(call FLAT_TIMING,func,SS,FLAT_TOP=tiny_top FLAT_BLOCK=tiny_block \
+  FLAT_SDC=tests/cases/flat_timing_slew/func.sdc FLAT_TOP_OUT=tests/cases/flat_timing_slew/top \
+  FLAT_BLOCK_OUT=tests/cases/flat_timing_tight/block FLAT_REPORTS=$(CHECKS)/flat_timing_slew)
 
 BAD_handoff_unlisted = tclsh flow/handoff/manifest.tcl tests/cases/handoff_unlisted \
   tests/cases/handoff_unlisted/hsd_slice/hsd_slice.lef
@@ -179,6 +182,7 @@ EXPECT_scan_mixed_clock := FAIL chain 0 mixes clocks: 3 flops on clk, 1 on axil_
 EXPECT_four_state_x := FAIL done_valid unknown
 EXPECT_flat_timing_tight := FAIL func_ss: setup slack
 EXPECT_flat_timing_open := FAIL func_ss: 1 unconstrained endpoints
+EXPECT_flat_timing_slew := FAIL func_ss: 2 pins over their slew limit, worst u_block_0/input1/A
 EXPECT_handoff_unlisted := FAIL tests/cases/handoff_unlisted/hsd_slice/notes.txt is not a hand-off view
 
 check-signoff-scripts: | $(CHECK_KIT_LIBS)

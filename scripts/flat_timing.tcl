@@ -161,6 +161,33 @@ if {[llength $endpoints] + [llength $excepted] + [llength $bounded] != $listed} 
 puts "flat_timing: $name: [llength $endpoints] unconstrained endpoints,\
   [llength $excepted] reached only through false paths"
 
+# Count pins over their Liberty slew limit across the hierarchy
+# Each level's own sign-off times the slice's pins with ideal input transitions, and the
+# slice's timing view sets no limit on them, so only the flat netlist shows the slew that a
+# top net brings to a cell inside a slice.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 1
+set slews [sta::redirect_string_end]
+set report [open $reports/${name}_slew.txt w]
+puts $report $slews
+close $report
+set over [sta::max_slew_violation_count]
+set listed {}
+foreach line [split $slews \n] {
+  if {[regexp {^(\S+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+    lappend listed [list $pin $limit $slew]
+  }
+}
+if {[llength $listed] != $over} {
+  lappend failures "cannot read the slew report $reports/${name}_slew.txt ($over over the limit,\
+    [llength $listed] read)"
+} elseif {$over} {
+  set worst [lindex [lsort -real -decreasing -index 2 $listed] 0]
+  lappend failures [format "%d pins over their slew limit, worst %s at %.1f ps against %.1f ps, see %s" $over \
+    [lindex $worst 0] [lindex $worst 2] [lindex $worst 1] $reports/${name}_slew.txt]
+}
+puts "flat_timing: $name: $over pins over their slew limit"
+
 # Report the worst setup and hold paths
 report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 \
   > $reports/${name}_setup.txt
@@ -185,4 +212,5 @@ if {[llength $failures]} {
   foreach failure $failures { puts "flat_timing: FAIL $name: $failure" }
   exit 1
 }
-puts "flat_timing: $name: timing met flat, every driver annotated and every endpoint constrained"
+puts "flat_timing: $name: timing met flat, every driver annotated, every endpoint constrained and no pin over\
+  its slew limit"
