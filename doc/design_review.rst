@@ -417,25 +417,34 @@ come from ``python3 model/gather_model.py``.
        (runs/release.rst, Repeatability of the top).
      - Trials on the release's placed and scan databases (runs/release.rst)
    * - 36
-     - The scan inputs climb from the south edge to the slices of the north
-       row through the corridors on about 11 kOhm of wire: at
-       ``u_slice_4/scan_in[7]`` the slew is 1.9 ns at SS (112 fF), and 0.8
-       ns at ``scan_in[4]``. The slice is timed with ideal input transitions
-       and its Liberty view sets no slew limit on its pins, so neither
-       level's sign-off judges it, and a driver of any size leaves it, since
-       the wire's resistance sets it. The release run's first ECO, which
-       counted those pins, took the input buffers to BUFx24 and could not
-       be routed (992 markers).
+     - The slices' test inputs (``scan_in``, ``test_mode``,
+       ``scan_enable``) reach the slices' pins at the spine over long top
+       wires, from the scan ports at the east end of the south edge along
+       the band and up the corridors on M7. Flat timing of the version 1.0
+       candidate (commit ``bbf42dc``, release databases) finds 66 such pins
+       over the kit's 320 ps slew limit at SS, in every slice, the worst
+       2,770 ps at ``u_slice_0/hold6979/A`` behind ``scan_in[3]``. The slice
+       is timed with ideal input transitions and its Liberty view sets no
+       slew limit on its pins, so neither level's sign-off judges them, and
+       the top's repair stages, which read the same view, never buffer these
+       nets. A stronger driver does not help, since the wire's resistance
+       sets the slew: the release run's first ECO, which counted those pins,
+       took the input buffers to BUFx24 and could not be routed (992
+       markers).
      - Medium
-     - The ECO judges corridor nets on their cell pins only (commit
-       ``d06f2ba``). The slew itself is open: it needs a repeater in the
-       spine for the north row's scan inputs, and an input transition in
-       the slice's SDC with a limit in its view so that the top's check
-       sees the pin. Shift timing keeps at least 4.7 ns of setup at SS on these
-       inputs (route run 15), but the first cell inside the slice sees a
-       slew beyond the kit's 0.32 ns limit.
+     - Flat timing now counts every pin over its Liberty slew limit across
+       the hierarchy and fails (commit ``bbf42dc``; pending row
+       ``flat_timing``). The fix is open: a slew limit of 320 ps on every
+       input pin of the slice's timing view, so that the top's repair
+       stages place repeaters in the band and the spine and the top's
+       sign-off judges the pins, and an input transition of that limit in
+       the slice's own constraints. Both change the slice's views, from
+       which every stage of the top is built. Shift timing keeps at least
+       1.6 ns of setup at SS on these inputs flat, and setup and hold are
+       met flat in every mode.
      - Found by a probe of the routed databases (runs/release.rst, First
-       ECO of the release); no run covers the fix
+       ECO of the release); flat timing of the release run (runs/release.rst,
+       Release 1.0) covers it; no run covers the fix
    * - 37
      - The top's ECO wrote its layout a second time after extraction, for
        its threshold-voltage swaps, and extraction drops the detailed

@@ -64,7 +64,7 @@ clk, rst_n, axil_clk, axil_rst_n            4     0.432      694.764 to 696.060
 =========================================== ===== ========== ===================
 
 The positions are pin centres from the die's south-west corner, as the top's
-floorplan places them (the version 1.0 layout). Each pin stands on the M5 track nearest
+floorplan places them (the version 1.0 candidate). Each pin stands on the M5 track nearest
 its place that keeps 0.1 um from every M5 strap pair of the grid, so the
 plane input keeps its 1.392 um pitch only between strap pairs, and the other
 interfaces run on from clear track to clear track. Read the exact positions
@@ -118,7 +118,7 @@ path between ``tck`` and ``clk`` to one ``clk`` period without a hold check.
 The top builds its own clock trees, so each clock reaches its port registers
 some time after its pin. The port budgets count from that arrival (section
 Port timing), and the logic outside must be clocked to match it. The
-sign-off run of version 1.0 (commit ``22c6144``) gives, on the extracted
+sign-off run of the version 1.0 candidate (commit ``22c6144``) gives, on the extracted
 layout, in the func and bist modes:
 
 ========= =============== =============== ==================================
@@ -251,7 +251,7 @@ slices' keep-out. That pair is the top's hot-spot fix: the grid stage
 (``flow/top/pdn.tcl``) builds the regular grid and the hot-spot stage
 (``flow/top/hotspot.tcl``) the grid with the pair, and writes the shapes that
 it adds to ``hotspot_shapes.txt``, so that ``make ir-before-top`` can map the
-final layout without them (on the version 1.0 layout: 2.16% VSS at 1.25
+final layout without them (on the version 1.0 candidate: 2.16% VSS at 1.25
 times the virus power in the band's top rows under column 3, against 1.82%
 there with the pair). The sign-off
 IR check draws a slice's current from the middle of each of its M6 supply
@@ -278,7 +278,7 @@ Place the chip's supply bumps on these pads. The flow stops when a bump finds
 no strap of its net under its pad. ``flow/top/bumps.tcl`` then writes the top's
 sign-off sources from the pads, three feed points along each pad pin.
 
-At 1.25 times the die power on test=virus of the version 1.0 sign-off run
+At 1.25 times the die power on test=virus of the version 1.0 candidate's sign-off run
 (436.5 mW) and 0.7 V, the die draws about 0.78 A, about 16 mA for each of the
 49 VDD bumps (estimate).
 
@@ -310,7 +310,7 @@ Top     Release sign-off  1.49% (10.4 mV),     1.49% (10.4 mV),     Pass
                           in ``u_slice_5``     in ``u_slice_1``
 ======= ================= ==================== ==================== ======
 
-Both are from the sign-off runs of version 1.0 (commit ``22c6144``), against
+Both are from the sign-off runs of the version 1.0 candidate (commit ``22c6144``), against
 0.8% for the slice and 1.6% for the top. At 1.25 times the virus power the
 two worst drops come to 0.89% and 1.86% on VSS, 2.75% added together against
 the specification's 3%, though they do not lie at the same place. The top's
@@ -452,7 +452,7 @@ Scan      32 chain ends that run straight to a top     7.7 um  120    156.3 to 1
           port, with a 1 um margin each side
 ========= ============================================ ======= ====== ==================
 
-The positions are those of the version 1.0 floorplan, where the floorplan
+The positions are those of the version 1.0 candidate's floorplan, where the floorplan
 scripts place the corridors over the slice's pins.
 
 The top routes against a routing view of the abstract
@@ -503,9 +503,17 @@ clocked figure because every bank clock runs (design review, rows 14 and
 28). The die power of the specification's first sheet, its current per
 bump and the current per bump given above are estimates as well.
 
-Both levels of version 1.0 (commit ``22c6144``) end their sign-off runs in
-SIGNOFF PASS, with the release bars too. The one open row is the project's
-own ``virus`` row, for the bank accesses described above.
+Both levels of the version 1.0 candidate (commit ``22c6144``) end their
+sign-off runs in SIGNOFF PASS, with the release bars too. Two rows of the
+project's own stay open:
+
+* ``flat_timing``: flat timing finds 66 pins of the slices' test inputs
+  (``scan_in``, ``test_mode``, ``scan_enable``) over the kit's 320 ps slew
+  limit at SS, the worst 2,770 ps behind ``scan_in[3]`` of ``u_slice_0``.
+  Neither level's sign-off sees these pins, since the slice's timing view
+  sets no limit on them (design review, row 36). The repair changes the
+  slice's views, and with them the whole top.
+* ``virus``: the bank accesses described above.
 
 Figures to meet
 ---------------

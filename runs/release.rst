@@ -371,8 +371,8 @@ The IR map of the top at 1.25 times the virus power (runs/hsd_top_ir.png)
 comes from this sign-off run's voltages: 1.86% on both rails.
 
 
-Release 1.0 (commit ``22c6144``)
---------------------------------
+Release 1.0 candidate (commit ``22c6144``)
+------------------------------------------
 
 Between ``a7dfd4e``, on which the top was built, and ``22c6144`` only the
 documents, the run records and ``signoff/pending`` (the electrical row
@@ -470,3 +470,26 @@ every SDC back with the hand-off netlist, parasitics and Liberty at each
 corner: top setup +16.4 ps at SS and hold +8.5 ps at FF; slice setup
 +15.3 ps at SS and hold +8.6 ps at FF. The views that rest on the bank's
 typical-only view are marked as estimates in the manifest.
+
+Flat timing was then given a slew check: it counts every pin over its
+Liberty slew limit across the hierarchy, which neither level's sign-off sees
+at the slices' pins (commit ``bbf42dc``; design review row 36). ``make
+signoff`` on ``bbf42dc``, in the same build folder, kept every stage and
+reran every step, since its rules changed. Both sign-off runs again ended in
+SIGNOFF PASS (28 and 29 checks passed), and the six flat timing steps failed
+on slew alone, with setup and hold as in the table above:
+
+.. code-block:: text
+
+   flat_timing: FAIL func_ss: 66 pins over their slew limit, worst u_slice_0/hold6979/A at 2770.5 ps against 320.0 ps
+   flat_timing: FAIL func_ff: 50 pins over their slew limit, worst u_slice_0/hold6979/A at 2659.9 ps against 320.0 ps
+   signoff: 6 of 18 steps failed
+
+bist and shift give the same counts at each corner, and the pins lie in
+all eight slices. A probe of the slices' own input pins on the same
+databases (OpenSTA on the top's sign-off netlist and parasitics, shift mode
+at SS) found 66 of them over 320 ps, all test inputs: 54 ``scan_in``, 8
+``test_mode`` and 4 ``scan_enable``, the worst 2,770 ps at
+``u_slice_0/scan_in[3]``. Version 1.0 is therefore
+not marked; ``flat_timing`` stands in signoff/pending.
+

@@ -9,10 +9,13 @@ AXI4-Stream output. It is built in ASAP7 for a 1.0 GHz core clock as eight
 identical slice partitions (`hsd_slice`, each with eight 256x64 SRAM banks)
 under a top level (`hsd_top`), 64 SRAM macros in all.
 
-Version 1.0 is commit `22c6144`, tagged `v1.0`: the release run built both
-levels from a clean clone and an empty build folder with `make signoff`, and
-on that commit both sign-off runs end in SIGNOFF PASS and every project
-script passes (runs/release.rst, "Release 1.0").
+Version 1.0 is not marked. Its candidate is commit `22c6144`: the release
+run built both levels from a clean clone and an empty build folder, `make
+signoff` on that commit passed all 18 steps, and both levels end in SIGNOFF
+PASS, with the sign-off command's release bars too. Flat timing has since
+gained a slew check (commit `bbf42dc`), which finds 66 pins of the slices'
+test inputs over the kit's 320 ps slew limit, so the release is held until
+they are repaired (Status below; runs/release.rst, "Release 1.0 candidate").
 
 ![Top after routing](runs/hsd_top_route.png)
 
@@ -39,7 +42,8 @@ Every figure below comes from the release run unless a run is named: the
 layouts built on commits `8cc8857` (slice) and `a7dfd4e` (top), and `make
 signoff` on commit `22c6144`, which kept every stage of both levels by its
 content stamp and ran both sign-off runs, flat timing and the project's
-scripts (runs/release.rst; "hsd_top release a7dfd4e" in runs/runs.csv). The
+scripts, and again on commit `bbf42dc`, whose flat timing also checks slew
+(runs/release.rst; "hsd_top release a7dfd4e" in runs/runs.csv). The
 bench, gate-level, coverage and mutant figures are those of the two sign-off
 runs, on the RTL now in the tree and its final netlists.
 Slack is at SS (0.63 V, 100 C) with 5% OCV unless stated, and every
@@ -51,7 +55,7 @@ estimates.
 | Core clock, setup at SS with 5% OCV | slack >= 0 at 1.0 ns | slice +15.2 ps routed (SIGNOFF PASS, every mode and corner); top +16.4 ps at SS in every mode (release run, `a7dfd4e`) | sign-off; "hsd_top release a7dfd4e eco" |
 | Hold at SS, TT and FF | slack >= 0 | slice +8.6 ps routed (SIGNOFF PASS); top: every hold item passes at SS, TT and FF in all modes, +8.6 ps at FF (release run, after 90 hold swaps) | sign-off; "hsd_top release a7dfd4e eco" |
 | Clock skew and port registers | 5% or 30 ps of the mean arrival | slice skew 41.7 ps, port registers 27.8 ps (the clocks check passes); top: clk register spread 42.7 ps and port registers 16.5 ps of the mean at SS, every clocks item passes (release run) | sign-off; runs/release.rst |
-| Slew, capacitance, fanout | the kit's limits (0.32 ns slew) | slice: passes; top: no pin over the limit, capacitance passes (release run) | sign-off |
+| Slew, capacitance, fanout | the kit's limits (0.32 ns slew) | slice: passes; top: no pin over the limit, capacitance passes (release run); not met flat: 66 pins of the slices' test inputs over 0.32 ns at SS, worst 2.77 ns (`flat_timing`) | sign-off; scripts/flat_timing.tcl |
 | Uncertainty, port budgets (450, 400, 1,000 ps, JTAG 40%) | as the limits | in every mode's SDC; sdc, constrained and exceptions pass at both levels (top: release run) | sign-off, CI |
 | SLVT share per level | at most 28% | slice 0.1% routed (60 of 48,745 cells); top 0.5% routed (179 of 36,821 cells, release run) | scripts/check_slvt.tcl |
 | Partition utilization | 53%, within 1 point routed | 53.0% routed (release run) | sign-off; scripts/check_utilization.tcl |
@@ -84,17 +88,34 @@ fixes (2.16% VSS in the band's top rows under column 3) and after them
 
 ## Status
 
-The design is signed off at version 1.0 (commit `22c6144`): both levels end
-in SIGNOFF PASS, with 28 checks passed at the slice and 29 at the top, and
-every project script passes (runs/release.rst, "Release 1.0"). With the
-release bars (`signoff run ... --release`) on the same databases both end in
-SIGNOFF PASS as well: 29 checks passed at the slice and 30 at the top, the
-figures within the record of runs/signoff.csv. The RTL is frozen at commit `2ccbf3d` and has changed
-once since, at `bfe4029` (specification, section RTL freeze): an RTL change
-needs a reason from a report, a review or a failing test.
+Both levels pass the sign-off command: SIGNOFF PASS with 28 checks passed at
+the slice and 29 at the top on the release run's databases, and with the
+release bars 29 and 30 (runs/release.rst, "Release 1.0 candidate"). The
+design is not released: the project's flat timing fails on slew (below), so
+version 1.0 is not marked. The RTL is frozen at commit `2ccbf3d` and has
+changed once since, at `bfe4029` (specification, section RTL freeze): an RTL
+change needs a reason from a report, a review or a failing test.
 
-Open rows and weaknesses. `signoff/pending` holds one row, `virus`, which is
-the project's own: no check of the sign-off command fails under it.
+Open rows and weaknesses. `signoff/pending` holds two rows, `flat_timing`
+and `virus`, both the project's own: no check of the sign-off command fails
+under them.
+
+- Slew at the slices' test inputs (`flat_timing`; design review row 36).
+  Flat timing on the release databases (`make signoff` on `bbf42dc`, where
+  its six steps fail on this alone) finds 66 pins over the kit's 320 ps
+  limit at SS and 50 at FF, in every slice, the worst 2,770 ps at SS at
+  `u_slice_0/hold6979/A` behind `scan_in[3]`; the slices' own pins over the
+  limit are all test inputs (54 `scan_in`, 8 `test_mode`, 4 `scan_enable`).
+  The top's nets reach the slices' pins at the spine over long wires, from
+  the scan ports at the east end of the south edge along the band and up the
+  corridors on M7, and the wire's resistance sets the slew. The slice is
+  timed with ideal input transitions and its view sets no limit on its pins,
+  so neither level's sign-off judges them and the top's repair stages never
+  buffer these nets. The fix is a 320 ps limit on every input pin of the
+  slice's view, so that the top's repair places repeaters in the band and
+  the spine, with that input transition in the slice's own constraints; it
+  changes the slice's views and so rebuilds the whole top. Setup and hold
+  are met flat in every mode.
 
 - The power virus reaches 70.0% of bank-cycles by chip enable, not every
   bank in every cycle. No workload can pass 79.0% within the frozen RTL
@@ -104,7 +125,7 @@ the project's own: no check of the sign-off command fails under it.
   routing of the double-spaced clock roots with the changes (`8cc8857`) has
   not run.
 - `flow/top/vt_swap.tcl` holds two swap procedures, for setup and for hold,
-  of the same structure. Version 1.0's layout was built with them as they
+  of the same structure. The release run's layout was built with them as they
   stand; making them one changes the ECO stage's input, so the next build
   of the top reruns its ECO.
 - Repeatability of the top: OpenROAD's `optimize_mirroring`, which the
@@ -116,12 +137,6 @@ the project's own: no check of the sign-off command fails under it.
   four; the flow keeps the call, since no whole run of the top has been
   made without it (runs/release.rst, Repeatability of the top; design
   review row 35).
-- Slew at the slices' scan inputs: the climbs from the south edge to the
-  north row's slices reach 1.9 ns at `u_slice_4/scan_in[7]` (11 kOhm of
-  wire), which neither level's sign-off judges, since the slice is timed
-  with ideal input transitions and its view sets no limit on its pins. It
-  needs a repeater in the spine and an input transition in the slice's SDC
-  (design review row 36).
 - Hot-spot work: the top's fixes (the band's own M6 pair) are a stage of
   their own after the grid stage, and `make ir-before-top` maps the final
   layout less their shapes: 1.73% VSS at virus power before (2.16% at 1.25
